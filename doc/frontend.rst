@@ -283,7 +283,8 @@ elements or on the neighbours, which the selector adds:
      - ``base_mode_flag``, A + B
    * - residual pred
      - 14
-     - ``residual_prediction_flag``, 1 without a non-zero base residual
+     - ``residual_prediction_flag``, 0 when the macroblock has
+       ``base_mode_flag`` = 1, else 1
 
 Context selector
 ----------------
@@ -292,10 +293,10 @@ The selector holds the current macroblock's registers: the luma, DC and chroma
 AC ``coded_block_flag`` bits, both ``absMvdComp`` values of every 4x4 block
 (saturated at 33), the ``ref_idx_l0`` > 0 bit of every 8x8 block, the coded
 block pattern, the class, the chroma prediction and ``mb_qp_delta`` flags, the
-level counters, and in the enhancement lanes ``base_mode_flag`` and the base
-residual bit. A partition's ``mvd_l0`` and ``ref_idx_l0`` are written to every
-block that the partition covers. Each register is updated when the element's
-last bin is taken, so the next element sees it in the next cycle. Within
+level counters, and in the enhancement lanes ``base_mode_flag``. A
+partition's ``mvd_l0`` and ``ref_idx_l0`` are written to every block that the
+partition covers. Each register is updated when the element's last bin is
+taken, so the next element sees it in the next cycle. Within
 ``coded_block_pattern`` the earlier bins of the same word give the in-macroblock
 terms.
 

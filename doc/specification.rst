@@ -157,8 +157,9 @@ datapath ``u_init_mac`` (module ``ec_init_mac``), which clips ``SliceQP``,
 computes the four states of each table word and writes them to the context
 store, so all three lanes initialize at the same time. Each table word holds
 four (m, n) pairs, one per context of the matching context-store word: pair
-``k`` in bits ``16k+15 : 16k``, with m in the upper byte and n in the lower
-byte, both signed. For each context::
+``k`` in bits ``16k+15 : 16k``, with m in the upper byte and n - 16 in the
+lower byte, both signed. The offset gives n a range of -112 to 143, which
+holds the n of 138 and 140 of H.264 Table G-12. For each context::
 
     preCtxState = Clip3(1, 126, ((m * Clip3(0, 51, SliceQP)) >> 4) + n)
     valMPS      = preCtxState > 63

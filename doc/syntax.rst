@@ -349,7 +349,7 @@ element, given in the next section.
      - \-
      - \-
    * - ``residual_prediction_flag`` (464)
-     - 0 when the base macroblock has a non-zero residual, else 1
+     - 0 when the current macroblock has ``base_mode_flag`` = 1, else 1
      - \-
      - \-
      - \-
@@ -482,10 +482,10 @@ I_NxN or I_16x16. Inter means an inter ``mb_type`` 0 to 3 or
      - 1 for I_16x16, 0 for I_NxN
      - 0
    * - ``base_mode_flag``
-     - 0
-     - 0
-     - 0
-     - ``base_mode_flag`` of N
+     - 1
+     - 1
+     - 1
+     - 0 when its ``base_mode_flag`` is 1, else 1
    * - ``intra_chroma_pred_mode``
      - 0
      - 0
@@ -542,9 +542,12 @@ Enhancement flags
 H.264 Annex G (clause G.9.3) assigns context indices 1024 to 1030 to the flags
 of the scalable extension: ``base_mode_flag`` 1024 to 1026,
 ``motion_prediction_flag_l0`` 1027, ``motion_prediction_flag_l1`` 1028 and
-``residual_prediction_flag`` 1029 and 1030. The context store holds 1,024
-contexts, so the lane maps them onto entries that no element in scope uses
-(460 to 1023 hold the 4:4:4 and 8x8 transform contexts of H.264):
+``residual_prediction_flag`` 1029 and 1030. Each flag is binarized as FL with
+cMax = 1, one bin (Table G-14). The context store holds 1,024 contexts, so the
+lane maps them onto entries that no element in scope uses (460 to 1023 hold
+the 4:4:4 and 8x8 transform contexts of H.264), and a decoder of lanes 1 and 2
+maps them in the same way. In these lanes an I slice is an EI slice and a P
+slice an EP slice.
 
 .. list-table::
    :header-rows: 1
@@ -552,12 +555,13 @@ contexts, so the lane maps them onto entries that no element in scope uses
    * - Element
      - Annex G ctxIdx
      - Lane ctxIdx
-     - Increment
+     - Increment (H.264 clause)
    * - ``base_mode_flag``
      - 1024 to 1026
      - 460 to 462
-     - ``condTermFlagA + condTermFlagB``, each 1 when neighbour N is available
-       and has ``base_mode_flag`` = 1
+     - ``condTermFlagA + condTermFlagB`` (G.9.3.3.2.1), each 0 when
+       neighbour N is available and has ``base_mode_flag`` = 1, and 1 when
+       it is not available or has ``base_mode_flag`` = 0
    * - ``motion_prediction_flag_l0``
      - 1027
      - 463
@@ -565,22 +569,49 @@ contexts, so the lane maps them onto entries that no element in scope uses
    * - ``residual_prediction_flag``
      - 1029, 1030
      - 464, 465
-     - 0 when the base macroblock has a non-zero residual, else 1
+     - 0 when the current macroblock has ``base_mode_flag`` = 1, else 1
+       (G.9.3.3.2.2)
 
-The base-layer information is bit 0 of the last ``BASE`` word of the
-macroblock. An ``MB`` word clears it, so a macroblock without a ``BASE`` word
-uses increment 1. ``motion_prediction_flag_l1`` does not occur with list 0
-only. Note that the JSVM reference encoder of Annex G selects the
-``residual_prediction_flag`` context from the macroblock's own
-``base_mode_flag`` (increment 0 when it is 1). A decoder of lanes 1 and 2 must
-use the rule of this table.
+The lane takes ``base_mode_flag`` as 0 for a skipped or intra neighbour, so
+such a neighbour gives a term of 1, as does a neighbour outside the slice or
+the picture. The neighbour's flag is carried in the neighbour record below.
+``motion_prediction_flag_l1`` does not occur with list 0 only.
 
-The initialization image sets ``m`` = 0 and ``n`` = 64 for contexts 460 to 465
-in all four sets, which starts each of them at ``pStateIdx`` 0 with
-``valMPS`` = 1 at every ``SliceQP``. The (m, n) values of Annex G for these
-contexts could not be confirmed for this design, and an equiprobable start
-state is the neutral choice. The values sit in the software-loaded TABLE
-window, so different values need no hardware change.
+No context rule reads the ``BASE`` word. Its format is unchanged and its bit 0
+(a non-zero residual in the base macroblock) is accepted and ignored, so the
+stream of a macroblock may carry any number of ``BASE`` words.
+
+The (m, n) values are those of H.264 Tables G-12 and G-13. Table G-13 gives
+no EI values, because ``motion_prediction_flag_l0`` and
+``residual_prediction_flag`` are never coded in EI slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ctxIdx
+     - Set 0 (EI)
+     - Sets 1 to 3 (EP, every ``cabac_init_idc``)
+   * - 460
+     - (-14, 138)
+     - (0, 75)
+   * - 461
+     - (-22, 140)
+     - (2, 65)
+   * - 462
+     - (-11, 99)
+     - (2, 59)
+   * - 463
+     - (0, 0), not used
+     - (-6, 67)
+   * - 464
+     - (0, 0), not used
+     - (-23, 104)
+   * - 465
+     - (0, 0), not used
+     - (-35, 106)
+
+The n of 138 and 140 is above the range of the other tables (-94 to 127), so
+the table word holds n - 16 (see :doc:`specification`, "Initialization").
 
 Neighbour record
 ----------------
@@ -672,9 +703,12 @@ and sets 1 to 3 are the columns for ``cabac_init_idc`` 0 to 2.
    * - 227 to 275
      - all
      - Table 9-21
-   * - 460 to 465
+   * - 460 to 462
      - all
-     - m = 0, n = 64 (Enhancement flags above)
+     - Table G-12 (Enhancement flags above)
+   * - 463 to 465
+     - 1 to 3
+     - Table G-13 (Enhancement flags above)
 
 Every other entry, including 276 (terminate, no context) and the entries of a
 set that does not use them, holds m = 0 and n = 0.

@@ -23,6 +23,7 @@ def remove_emulation_prevention(data):
 
 
 def pairs_from_image(image, table_set):
+    # m is the signed upper byte, and the signed lower byte is n - 16
     pairs = []
     for word in range(256):
         for half in range(2):
@@ -31,7 +32,7 @@ def pairs_from_image(image, table_set):
                 pair = (value >> shift) & 0xFFFF
                 m = (pair >> 8) - 256 if pair >> 15 else pair >> 8
                 n = (pair & 0xFF) - 256 if pair & 0x80 else pair & 0xFF
-                pairs.append((m, n))
+                pairs.append((m, n + 16))
     return pairs
 
 
@@ -201,14 +202,12 @@ class SliceDecoder:
             self.current = MacroblockData(address)
             self.macroblocks[address] = self.current
             self.emit(w.MB, 0, 0)
-            base_nonzero = 0
             if self.enhancement:
                 if index >= len(self.base_records):
                     raise DecodeError("no base-layer record for macroblock %d" % index)
                 for value in self.base_records[index]:
                     self.emit(w.BASE, 0, value)
-                    base_nonzero = value & 1
-            self.macroblock(base_nonzero)
+            self.macroblock()
             if self.engine.terminate():
                 break
             address += 1
@@ -230,7 +229,7 @@ class SliceDecoder:
 
     # macroblock layer
 
-    def macroblock(self, base_nonzero):
+    def macroblock(self):
         engine = self.engine
         mb = self.current
         if not self.intra_slice:
@@ -245,11 +244,7 @@ class SliceDecoder:
                 return
 
         if self.enhancement:
-            ctx = 460
-            for neighbour in (self.neighbour_a(), self.neighbour_b()):
-                if neighbour is not None and neighbour.base_mode:
-                    ctx += 1
-            mb.base_mode = engine.decision(ctx)
+            mb.base_mode = engine.decision(460 + self.base_mode_increment())
             self.emit(w.BASE_MODE, 0, mb.base_mode)
 
         if mb.base_mode:
@@ -259,14 +254,28 @@ class SliceDecoder:
             self.prediction()
 
         if self.enhancement and not self.intra_slice and not mb.intra():
-            ctx = 464 if base_nonzero else 465
-            self.emit(w.RESIDUAL_PRED, 0, engine.decision(ctx))
+            self.emit(w.RESIDUAL_PRED, 0, engine.decision(464 + self.residual_prediction_increment()))
 
         if mb.kind != "i16x16":
             self.coded_block_pattern()
         if mb.cbp_luma or mb.cbp_chroma or mb.kind == "i16x16":
             self.qp_delta()
             self.residual()
+
+    # Annex G flags, ctxIdx 1024 to 1030 kept at 460 to 465
+
+    def base_mode_increment(self):
+        # H.264 G.9.3.3.2.1: condTermFlagN is 0 only for an available mbAddrN with base_mode_flag 1
+        increment = 0
+        for neighbour in (self.neighbour_a(), self.neighbour_b()):
+            available = neighbour is not None
+            if not (available and neighbour.base_mode == 1):
+                increment += 1
+        return increment
+
+    def residual_prediction_increment(self):
+        # H.264 G.9.3.3.2.2: from the current macroblock's own base_mode_flag
+        return 0 if self.current.base_mode == 1 else 1
 
     def mb_type(self):
         engine = self.engine

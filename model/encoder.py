@@ -221,13 +221,11 @@ class Lane:
         self.left = Neighbour(0, False)
         self.above = Neighbour(0, False)
         self.previous_qp_delta_nonzero = 0
-        self.base_nonzero = 0
         self.equal_one = 0
         self.greater_one = 0
         self.handlers = {
             w.SLICE: self.start_slice,
             w.MB: self.start_macroblock,
-            w.BASE: self.base_record,
             w.END: self.end_slice,
             w.SKIP: self.skip_flag,
             w.MB_TYPE: self.mb_type,
@@ -296,7 +294,6 @@ class Lane:
         self.left = Neighbour(self.left_record, left_available)
         self.above = Neighbour(self.line[self.column], above_available)
         self.mb = Macroblock()
-        self.base_nonzero = 0
 
     def end_slice(self, aux, value):
         if self.index >= 0:
@@ -306,9 +303,6 @@ class Lane:
         if self.epb:
             data = insert_emulation_prevention(data)
         self.slices.append(data)
-
-    def base_record(self, aux, value):
-        self.base_nonzero = value & 1
 
     # macroblock-level neighbour terms
 
@@ -323,10 +317,11 @@ class Lane:
             self.mb.mb_class = CLASS_SKIP
 
     def base_mode_flag(self, aux, value):
+        # a term is 1 unless the neighbour is available and coded base_mode_flag = 1
         flag = value & 1
         ctx = 460
         for neighbour in (self.left, self.above):
-            if neighbour.available and neighbour.base_mode:
+            if not (neighbour.available and neighbour.base_mode):
                 ctx += 1
         self.regular(ctx, flag)
         self.mb.base_mode = flag
@@ -335,7 +330,7 @@ class Lane:
         self.regular(463, value & 1)
 
     def residual_prediction_flag(self, aux, value):
-        self.regular(465 - self.base_nonzero, value & 1)
+        self.regular(465 - self.mb.base_mode, value & 1)
 
     def mb_type(self, aux, value):
         mb_type = value & 0x3F

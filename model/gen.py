@@ -329,10 +329,10 @@ def random_slice(rng, lane, count, intra, qp, init_idc=0, width=11, first_column
 
 
 def steered_slice(lane, target, ending_bit):
-    # these QPs gave the longest runs, about 570 and 600 bits
-    qp = 0 if lane == 0 else 2
+    # settings that pass 512 outstanding bits with either ending, by 1 to 6 bits
+    qp, count = (0, 3) if lane == 0 else (30, 4)
     writer = SteeredWriter(random.Random(800 + lane), lane, {}, True, qp, 0, 4, 0, target, ending_bit)
-    for _ in range(3):
+    for _ in range(count):
         writer.macroblock()
     return writer.finish()
 
@@ -460,6 +460,12 @@ def case_edges():
         unknown = [w.word(0x00, 0x7FF, 0xFFFFFFFF), w.word(0x1F, 0, 1), w.word(0x05, 3, 3)]
         body = random_slice(rng, lane, 4, True, 10, 0, 4, 0)
         stream += body[:2] + unknown + body[2:]
+
+        # enhancement flags at every increment, in an EI slice and an EP slice of each cabac_init_idc
+        if lane:
+            profile = {"base_mode": 0.7, "motion_pred": 0.5, "skip": 0.1, "density": 0.2}
+            for intra, init_idc, qp in ((True, 0, 30), (False, 0, 10), (False, 1, 26), (False, 2, 45)):
+                stream += random_slice(rng, lane, 24, intra, qp, init_idc, 4, 0, profile)
         lanes.append(stream)
     return lanes
 

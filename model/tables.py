@@ -303,9 +303,16 @@ MN_70_275 = (
     (-14, 97, -8, 85, -4, 78, -10, 87),
 )
 
-# the enhancement flags of Annex G mapped to unused entries, started equiprobable
-ENHANCEMENT_CONTEXTS = range(460, 466)
-ENHANCEMENT_MN = (0, 64)
+# H.264 Tables G-12 and G-13, ctxIdx 1024 to 1027, 1029 and 1030 of the
+# enhancement flags, kept at the unused entries 460 to 465. The I set has the
+# EI values of base_mode_flag only, and the P sets are the same for every
+# cabac_init_idc.
+ENHANCEMENT_FIRST = 460
+ENHANCEMENT_MN_I = ((-14, 138), (-22, 140), (-11, 99))
+ENHANCEMENT_MN_P = ((0, 75), (2, 65), (2, 59), (-6, 67), (-23, 104), (-35, 106))
+
+# the lower byte of a pair holds n - N_BIAS, so that n of -112 to 143 fits
+N_BIAS = 16
 
 CONTEXT_COUNT = 1024
 SET_COUNT = 4
@@ -324,8 +331,8 @@ def init_pairs(table_set):
     for row, values in enumerate(MN_70_275):
         column = 2 * table_set
         pairs[70 + row] = (values[column], values[column + 1])
-    for ctx in ENHANCEMENT_CONTEXTS:
-        pairs[ctx] = ENHANCEMENT_MN
+    for row, pair in enumerate(ENHANCEMENT_MN_P if table_set else ENHANCEMENT_MN_I):
+        pairs[ENHANCEMENT_FIRST + row] = pair
     return pairs
 
 
@@ -337,12 +344,18 @@ def init_state(m, n, slice_qp):
     return 63 - pre, 0
 
 
+def pack_pair(m, n):
+    if not (-128 <= m <= 127 and -128 <= n - N_BIAS <= 127):
+        raise ValueError("(m, n) = (%d, %d) does not fit a table pair" % (m, n))
+    return ((m & 0xFF) << 8) | ((n - N_BIAS) & 0xFF)
+
+
 def table_image():
     image = []
     for table_set in range(SET_COUNT):
         pairs = init_pairs(table_set)
         for word in range(CONTEXT_COUNT // 4):
-            packed = [((m & 0xFF) << 8) | (n & 0xFF) for m, n in pairs[4 * word:4 * word + 4]]
+            packed = [pack_pair(m, n) for m, n in pairs[4 * word:4 * word + 4]]
             image.append(packed[0] | (packed[1] << 16))
             image.append(packed[2] | (packed[3] << 16))
     return image

@@ -44,7 +44,7 @@ def context_image(table, table_set, slice_qp):
             half = table[512 * table_set + 2 * word + slot // 2]
             pair = (half >> (16 * (slot % 2))) & 0xFFFF
             m = (pair >> 8) - 256 * (pair >> 15)
-            n = (pair & 0xFF) - 256 * ((pair >> 7) & 1)
+            n = (pair & 0xFF) - 256 * ((pair >> 7) & 1) + 16
             pstate, mps = tables.init_state(m, n, slice_qp)
             value |= (mps << 6 | pstate) << (8 * slot)
         words.append(value)

@@ -211,7 +211,7 @@ module tb_shared;
       int n;
       int pre;
       m = int'($signed(word[16*k+8 +: 8]));
-      n = int'($signed(word[16*k +: 8]));
+      n = int'($signed(word[16*k +: 8])) + 16;
       pre = ((m * slice_qp) >>> 4) + n;
       pre = pre < 1 ? 1 : (pre > 126 ? 126 : pre);
       if (pre <= 63) begin
@@ -591,7 +591,7 @@ module tb_shared;
         if (w % 2 == 0) begin
           for (int k = 0; k < 4; k++) begin
             value[16*k+8 +: 8] = 8'($urandom_range(0, 100) - 50);
-            value[16*k +: 8] = 8'($urandom_range(0, 140) - 15);
+            value[16*k +: 8] = 8'($urandom_range(0, 140) - 31);
           end
         end
         if (w == 0) begin
