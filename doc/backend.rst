@@ -271,8 +271,11 @@ word.
 
 ``cnt_bytes`` counts the bytes of every word written into the FIFO, inserted
 0x03 bytes included and padding excluded. A slice closes when its last word
-is written into the FIFO. ``cnt_slices`` is then incremented and the slice's
-byte count is pushed into the slice byte-count queue (8 entries). Because the
+is written into the FIFO. In the next cycle ``cnt_slices`` is incremented and
+the slice's byte count, the low 24 bits of ``cnt_bytes`` less their value at
+the slice's start, is pushed into the slice byte-count queue (8 entries). The
+count thus needs no adder of its own behind the inserted-byte decision, which
+had been the longest path of the lane. The pending push counts as busy. Because the
 last word waits while the slice-end queue is full, a slice is never counted
 before its end is queued for the port. With ``bs_ready`` held low, eight
 slices close and no more, provided that they fit the FIFO. If the byte-count queue is full and ``sq_pop`` does not
