@@ -142,6 +142,14 @@ A word is accepted on a rising edge of ``clk`` where ``synN_valid`` and
 core domain is in reset, while the lane is isolated (lanes 1 and 2), and while
 the syntax queue is full.
 
+No syntax port accepts a word while the logic behind it is in reset. The
+syntax skid buffers of lanes 1 and 2 sit in the switched region and are reset
+with their lanes. A skid buffer in reset holds its ready low, and the clamp of
+``syn1_ready`` and ``syn2_ready`` holds them at 0 during isolation. The ready
+of a lane therefore rises no earlier than one cycle after its reset is
+released: after ``rst_n``, after isolation ends (see "Power sequence") and after
+its enable bit is set.
+
 A syntax word has three fields:
 
 .. list-table::
@@ -179,7 +187,8 @@ is dropped and counted in no register.
    * - 0x03
      - ``BASE``: co-located base-layer record (lanes 1 and 2 only)
      - 0
-     - 0 base macroblock has a non-zero residual
+     - 0 base macroblock has a non-zero residual (informative: no context
+       rule reads it, see the syntax chapter)
    * - 0x04
      - ``END``: slice end
      - 0
@@ -437,6 +446,39 @@ Resets
 Each domain can be reset alone. Neither reset clears the initialization
 tables.
 
+Initialization tables and the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software loads the four tables once, and a core reset alone does not require
+a reload. ``rst_n`` is asserted asynchronously and may fall at any time within
+a ``clk_core`` cycle, while the table macros need their inputs stable around
+the clock edge (in the kit's slow-corner Liberty the hold time is up to
+0.85 ns on the address and 1.05 ns on the write data and bit mask, and the
+setup time up to 0.85 ns on the enable). A
+flip-flop with an asynchronous reset that drove a macro pin would change that
+pin in mid-cycle, and a change near an edge can disturb or write a row.
+Therefore:
+
+* every input pin of the four table macros (enable, write enable, address and
+  write data; the read enable is the inverse of the write enable and the bit
+  mask is constant) is driven by a flip-flop on ``clk_core`` without reset, so
+  it changes only after a rising clock edge;
+* the enable and write-enable flip-flops take 0 while a flip-flop that samples
+  the core reset at the clock edge shows it asserted, so the macros stop one
+  cycle after the first edge that sees the reset;
+* a read or write that the initialization engine decides in one cycle is on
+  the pins in the next and performed at the edge after that. A write that is on
+  the pins when ``rst_n`` falls is completed with its own address and data.
+
+The other SRAMs need no such rule, because their contents are either rebuilt
+or unused after a core reset: the context store of each lane is written in
+full by the lane's initialization at every slice start; a neighbour-line
+record is used only for a macroblock above that the current slice has coded
+and written, and any other record read from the line is replaced by zero; and
+the output FIFO is empty after the reset and reads only words written after
+it. A disturbed row in these SRAMs is therefore overwritten before it is used
+or never used.
+
 .. list-table::
    :header-rows: 1
 
@@ -472,7 +514,11 @@ Power sequence
 Lanes 1 and 2 sit in a region on ``VDD_EN`` that the chip's power controller
 can switch off (see :doc:`power`). ``pwr_en_idle`` is high while lanes 1 and 2
 are both idle, and lags them by up to one ``clk_core`` cycle plus three
-``clk_ahb`` cycles. The controller must keep to the order below.
+``clk_ahb`` cycles. A lane counts as idle only while its syntax skid buffer is
+empty, no word has left that buffer in the cycle before, and its syntax queue
+and pipeline are empty, so a word that the lane has accepted keeps it busy from
+the cycle after its acceptance until the lane has finished with it. The
+controller must keep to the order below.
 
 .. list-table::
    :header-rows: 1

@@ -60,12 +60,32 @@ reset never opens the clamps on a dead region.
      - reset of lane 0, low while its enable bit is 0
    * - ``pwr_en_idle``
      - 1
-     - the clamped idle outputs of lanes 1 and 2, combined in a ``clk_core``
-       flip-flop and synchronized to ``clk_ahb``; the synchronizer is cleared
-       by the core reset, never by the AHB reset
+     - the clamped idle outputs of lanes 1 and 2 (see "Idle of lanes 1 and 2"
+       below), combined in a ``clk_core`` flip-flop and synchronized to
+       ``clk_ahb``; the synchronizer is cleared by the core reset, never by the
+       AHB reset
 
 The lane resets are flip-flop outputs on ``clk_core``. In test mode they are
 taken from the ``rst_n`` pin instead, as the reset synchronizers are.
+
+Idle of lanes 1 and 2
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_sw`` outputs ``idle1`` and ``idle2``, which ``u_pwr`` combines into
+``pwr_en_idle``. A lane's own idle covers its syntax queue and pipeline, but it
+is registered, so it shows a word only from the cycle after the word has
+entered the syntax queue. The idle output of each enhancement lane is
+therefore high only when all three of these hold:
+
+* the lane's own idle is high;
+* its skid buffer is empty;
+* no word moved from the skid buffer into the lane in the previous cycle
+  (a flip-flop, reset with the lane).
+
+A word accepted on ``syn1`` or ``syn2`` thus makes its lane busy from the cycle
+after its acceptance, without a gap while it passes from the skid buffer into
+the syntax queue, and the idle output does not pulse high in between.
+Assertions in ``u_sw`` check this rule in every simulation.
 
 Isolation
 ---------

@@ -76,6 +76,14 @@ A last entry, ``broken_input``, flips one byte of a slice and passes only when
 the decoder rejects it or recovers different words, which shows that the check
 can fail.
 
+The round trip takes its (m, n) values from the image that it checks, so a
+wrong value in the image goes unnoticed there. For the enhancement flags
+(ctxIdx 460 to 465) ``tests/unit/annex_g/test_init.py`` holds the values of
+H.264 Tables G-12 and G-13 as typed figures, computes pStateIdx and valMPS
+from them at ``SliceQP`` 0, 26 and 51, and compares these with the states of
+the pairs in every case's ``init.hex``, in all four sets. It prints one line
+a file and exits with a non-zero status on any mismatch.
+
 Test cases
 ----------
 
@@ -111,8 +119,8 @@ the "Case files" table below. ``CTRL.EPB`` is set (its reset value) except in
      - 21,000 to 24,100
      - DR-03, DR-10
    * - ``edges``
-     - Twelve slices a lane, listed below.
-     - 100,600 to 107,200
+     - Twelve slices in lane 0 and sixteen in lanes 1 and 2, listed below.
+     - 107,200 to 125,400
      - DR-01, DR-05, DR-14
    * - ``same_word``
      - An I slice of 96 I_NxN macroblocks whose ``coded_block_pattern``
@@ -133,7 +141,7 @@ the "Case files" table below. ``CTRL.EPB`` is set (its reset value) except in
        bits that ends in a 1, which leaves 64 zero bytes in a row, then a P
        slice. The
        streams hold 186 byte triples that emulation prevention would change.
-     - 4,600 to 5,200
+     - 4,400 to 5,000
      - emulation prevention off, core reset run
 
 The slices of ``edges`` are, in order:
@@ -178,6 +186,14 @@ The slices of ``edges`` are, in order:
    * - I, width 4
      - three words of unknown kinds (0x00, 0x1F and 0x05) inside the slice,
        which must be dropped
+   * - EI at QP 30, then EP at QP 10, 26 and 45 with ``cabac_init_idc`` 0, 1
+       and 2, width 4, lanes 1 and 2 only
+     - 24 macroblocks each, about 70% of the coded ones with
+       ``base_mode_flag`` = 1 and half of the partitions with
+       ``motion_prediction_flag_l0`` = 1, so that ``base_mode_flag`` is coded
+       with each increment (ctxIdx 460, 461 and 462) in every init set, and
+       ``motion_prediction_flag_l0`` (463) and ``residual_prediction_flag``
+       with both increments (464 and 465) in every EP set
 
 Across ``edges``, the records read as an available neighbour hold every class
 code that can occur (1,157, 1,160, 1,164, 1,166, 1,168 and 1,170), mvd
@@ -190,8 +206,9 @@ interval keeps containing the boundary of the outstanding bits, 512 in the
 low register. Only one value of each element does that, so a run ends only when
 an interval boundary meets the point exactly. Once 512 bits are outstanding,
 the generator ends the run with a value whose first written bit is the one
-wanted. The QP of these slices (0 in lane 0, 2 in lanes 1 and 2) gave the
-longest runs, about 570 and 600 bits.
+wanted. Lane 0 uses QP 0 and three macroblocks, and lanes 1 and 2 QP 30 and
+four macroblocks. These settings pass 512 bits with either ending, by 1 to 6
+bits.
 
 In lanes 1 and 2 every macroblock starts with ``MB`` and one ``BASE`` word,
 except where stated above. The enhancement flags are sent as in the word
@@ -314,6 +331,13 @@ These checks apply in every run.
    * - Core reset
      - ``synN_ready`` and ``bsN_valid`` are low at every ``clk`` edge while
        ``rst_n`` is low.
+   * - Lane reset
+     - ``syn1_ready`` and ``syn2_ready`` are low at every ``clk`` edge while
+       the lane is isolated or its reset is held: while ``rst_n`` is low and
+       for 7 edges after it rises (two each for the core reset synchronizer,
+       the isolation synchronizer and the lane reset, one for the skid
+       buffer's ready), from the fourth edge after ``pwr_iso_en`` rises, and
+       for 5 edges after it falls.
    * - Isolation
      - From the fourth ``clk`` edge after ``pwr_iso_en`` rises, lanes 1 and 2
        show ``synN_ready``, ``bsN_valid``, ``bsN_last`` and ``bsN_data`` at 0.
@@ -341,6 +365,72 @@ These checks apply in every run.
 
 A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` as soon
 as five errors have been printed or a watchdog fires.
+
+Assertions in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench reaches the block only through its ports, so two rules on internal
+signals are checked by assertions in the RTL. Verilator evaluates them in
+every run, and a failed assertion stops the run. Synthesis and the gate-level
+elaboration read the RTL with ``--ignore-assertions``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Rule
+   * - ``ec_sw``
+     - At every edge of the region's clock outside the lane's reset, an idle
+       output ``idle1`` or ``idle2`` that is high implies that the lane's skid
+       buffer is empty and that no word left it at the edge before.
+   * - ``ec_init``
+     - Every input of the four table macros changes only in the time step of
+       a rising ``clk`` edge: at each change, ``clk`` is 1 and its sampled
+       value from the start of the time step is 0. The check is exact in the
+       zero-delay RTL simulation.
+
+Checks shown to fail
+~~~~~~~~~~~~~~~~~~~~
+
+The checks added for the skid buffers of lanes 1 and 2 and for the table
+macros were each seen to fail once, with the full bench run by the sign-off
+command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - Input
+     - Result
+   * - ``ec_sw`` idle assertion, skid part
+     - the RTL before the change, whose idle outputs were the lanes' own idle
+     - Fail in all ten runs, at the first word that lane 1 took.
+   * - ``ec_sw`` idle assertion, previous-cycle part
+     - ``idle1`` without the term for a word that left the skid buffer in the
+       previous cycle
+     - Fail in ``test=isolation`` only, at the single ``SLICE`` word taken
+       after isolation ends.
+   * - ``ec_init`` pin assertion
+     - the RTL before the change, whose macro pins were driven by
+       combinational logic
+     - Fail in all ten runs, at the first change of the table address, which
+       followed the AHB side's request register on an ``hclk`` edge.
+   * - ``ec_init`` pin assertion with the mid-cycle reset during the sweeps
+     - the enable and write-enable flip-flops of the pins given an
+       asynchronous reset by ``rst_n``
+     - Fail in ``test=core_reset`` only, at the core reset 82 cycles after
+       the ``SLICE`` words.
+   * - ``ec_init`` pin assertion with the mid-cycle reset during a table write
+     - only the write-enable flip-flops given an asynchronous reset by
+       ``rst_n``
+     - Fail in ``test=core_reset`` only, at the fifth table write, whose
+       write was on the pins when ``rst_n`` fell.
+   * - Lane reset rule
+     - the reset of lane 1 released one cycle early after isolation (without
+       the one-cycle wait for the powered region in ``u_pwr``)
+     - Fail in ``test=isolation`` only: ``syn1_ready`` high while the reset
+       is held.
 
 Runs
 ~~~~
@@ -419,7 +509,18 @@ Runs
      - DR-04, DR-07
    * - ``test=core_reset``
      - epb_off, with ``CTRL.EPB`` clear
-     - ``rst_n`` is pulled low alone once lane 0 has delivered a third of its
+     - The tables are loaded once, at the start, and never reloaded. First the
+       three lanes start their first slices; 40 cycles after the ``SLICE``
+       words, while every ``BINSn`` still reads 0 and the lanes' table sweeps
+       run, ``rst_n`` falls 0.37 of a ``clk`` period after a rising edge. Then,
+       16 times with the lanes idle, a table word of set 2 is written with its
+       inverted image value and ``rst_n`` falls 0.37 of a period after the
+       edge that follows the issue by 0 to 15 cycles. The response may be
+       OKAY or ERROR; the word must then read back whole, either unchanged or
+       written (written if the response was OKAY), some of the 16 writes must
+       have landed and some not, and the bench writes the image value back.
+       After each of these resets the counters read zero. Then
+       ``rst_n`` is pulled low alone once lane 0 has delivered a third of its
        bytes. The words on offer stay offered during the reset and must not be
        accepted. During the reset, ``STATUS`` shows the core not ready, counter
        reads and table writes end in ERROR, and ``ID`` and ``CTRL`` read
@@ -429,11 +530,13 @@ Runs
        0. A completed half-0 write must show in the word once a half-1 write
        follows, the bench's own if that one ended in ERROR. The bench then
        waits for core ready, checks that the counters are zero and the slice
-       queues empty, reloads the tables and resends the case from its first
-       word. Because this case is only right with
+       queues empty, writes back the image value of the word it changed and
+       resends the case from its first word, which must be bit-exact with
+       the tables as loaded at the start. Because this case is only right with
        emulation prevention off, it also shows that the core fetched
-       ``CTRL`` again.
-     - DR-06, DR-07
+       ``CTRL`` again. At the end, four words of every set, among them the
+       written ones, read back as loaded.
+     - DR-06, DR-07, reset of the table macros
    * - ``test=ahb_reset``
      - mixed
      - With the lanes idle, ``CTRL`` is written to 0x0000_0007 and ``hresetn``
@@ -455,9 +558,13 @@ Runs
        idle. Then ``pwr_iso_en`` is raised as the power controller would. Lane
        0 codes the case a second time while lanes 1 and 2 are offered their
        words and must neither accept them nor leave their clamp values.
-       ``pwr_iso_en`` is then dropped. Lanes 1 and 2 must be ready within 32
-       cycles and code the case a second time correctly.
-     - DR-08
+       ``pwr_iso_en`` is then dropped, with the ``SLICE`` words of lanes 1 and
+       2 still offered through the lane reset, which the lane reset rule
+       checks. Lanes 1 and 2 must be ready within 32 cycles, must take exactly
+       their ``SLICE`` word in the next 8 cycles, as no other word is offered
+       yet, and then code the case a second time correctly with random gaps of
+       half the cycles on their syntax inputs.
+     - DR-08, idle of lanes 1 and 2
 
 Bin rate
 ~~~~~~~~
@@ -525,7 +632,8 @@ accepts ``BINSn``, ``BYTESn`` and ``SLICESn`` counting either both passes or
 only the second, as long as all three agree. The lane enables in ``CTRL`` stay
 set in every run, because the specification gives no behaviour for a disabled
 lane. The bench reloads the tables after a core reset rather than relying on
-the SRAM keeping them. Clamps cannot be told from a lane held in reset in an
+the SRAM keeping them, except in ``test=core_reset``, which relies on it.
+Clamps cannot be told from a lane held in reset in an
 RTL run, since the rail never drops there. The gate-level isolation run covers
 that case.
 
