@@ -155,7 +155,10 @@ lane one table word a cycle with its word address. Lanes on one table share
 its reads. ``SliceQP`` stays in the lane. Each lane has its own initialization
 datapath ``u_init_mac`` (module ``ec_init_mac``), which clips ``SliceQP``,
 computes the four states of each table word and writes them to the context
-store, so all three lanes initialize at the same time. Each table word holds
+store, so all three lanes initialize at the same time. The datapath registers
+the word as it arrives, multiplies in the next cycle and adds, clips and
+writes in the one after; the input register takes the table select's wires
+across the die out of the multiply's cycle. Each table word holds
 four (m, n) pairs, one per context of the matching context-store word: pair
 ``k`` in bits ``16k+15 : 16k``, with m in the upper byte and n - 16 in the
 lower byte, both signed. The offset gives n a range of -112 to 143, which
