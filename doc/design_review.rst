@@ -126,7 +126,9 @@ passed, and on which commit.
      - medium
      - a datapath per lane, shared reads for a shared table
      - bench ``test=init3``
-     - passed: 287 cycles at most (4095daa)
+     - passed: 287 cycles at most (4095daa); the bench's limit of 300
+       cycles still holds with the table-pin and datapath input stages
+       (c5ec42a)
    * - DR-16
      - first synthesis: r = 0.771 lies between the 4 + 4 and 3 + 5 windows,
        so no chain split meets 10%
@@ -135,3 +137,61 @@ passed, and on which commit.
        datapaths moved into the switched region as whole units
      - synthesis report of r and the stitched chain lengths
      - passed: r = 0.635, 3 + 5 chains (608d9e8)
+   * - DR-17
+     - lanes 1 and 2 switched off or in reset: a skid buffer that drives
+       ``syn1_ready`` itself takes words that enter the lane ahead of the
+       next slice start; and a word on its way from a skid into the lane
+       read as idle for a cycle
+     - high
+     - the skids sit in the switched region on the lane reset with ready
+       reset low and clamped to 0 (DR-16); the lane's idle also needs an
+       empty skid and no word passed in the previous cycle
+     - bench ``test=isolation`` (words offered through isolation and the
+       lane reset, ready checked low at every edge); RTL assertion on idle
+       in ``ec_sw``, which failed in all ten runs before the fix
+     - passed (991c479)
+   * - DR-18
+     - the enhancement flags' contexts lie beyond the 1,024-entry store, and
+       their initial values were a neutral guess, so a conforming decoder
+       starts from other states; the ``base_mode_flag`` terms were also
+       inverted and ``residual_prediction_flag`` read the base layer's
+       residual
+     - high
+     - entries 460 to 465 hold Annex G's contexts 1024 to 1030 with the
+       (m, n) of Tables G-12 and G-13 in all four sets (n stored less 16),
+       and the increments of clause G.9.3.3.2
+     - ``tests/unit/annex_g`` (the tables' figures typed in, failed with 72
+       mismatches on the old image); bench ``test=edges`` with an EI slice
+       and an EP slice per ``cabac_init_idc``; the decoder written from the
+       clause
+     - passed (f423721); no stream from an outside encoder was available, so
+       the check against the standard rests on its typed figures and the
+       project's decoder
+   * - DR-19
+     - a core reset asserted mid-cycle changes the init tables' enable and
+       address pins inside the macro's setup and hold window and can
+       disturb or write a row; the tables are not reloaded after a core
+       reset
+     - high
+     - every table pin from a clk flop without reset, loaded only when its
+       access is granted; enables also cleared through a sampled copy of the
+       reset
+     - RTL assertion that the pins change only at rising clk edges (failed
+       in all ten runs before the fix); bench ``test=core_reset`` resets
+       mid-cycle during the sweeps and sixteen table writes, then codes a
+       slice without reloading
+     - passed (991c479) in RTL simulation; the macro's own response to a
+       disturbed cycle is not modelled
+   * - DR-20
+     - the slice byte-count queue has no depth or full rule in the plan, so
+       RTL, model and driver can disagree when software reads late
+     - medium
+     - the specification gives 8 entries, drops the new count when full
+       without stalling the lane, and sets the sticky ``SLICESn[31]``;
+       ``SLICESn[15:0]`` counts every slice
+     - bench ``test=short_slices`` (a second pass that nobody reads
+       overflows the queue, then every kept entry and the flag are checked);
+       back-end unit test with late reads
+     - passed (c5ec42a). Open weakness: an entry carries no slice number, so
+       after a drop a driver that matches counts by order cannot tell which
+       later slice a count belongs to; it sees only the sticky flag
