@@ -1,26 +1,34 @@
+// Stand-in for the lane ec_lane of the RTL, with the same parameters and ports. It keeps the real lane's
+// initialization path: SliceQP and the init set taken from the slice word, the request to u_init held until
+// init_done, and the lane's own initialization datapath u_init_mac (module ec_init_mac), which writes the context
+// store. The context store is a plain array here, so that the test can read every word; the rest of the lane is
+// replaced by an echo of each syntax word as one stream word.
 module ec_lane #(
-  parameter int LANE = 0,
-  parameter int ENHANCED = 0,
+  parameter bit ENHANCED = 1'b0,
   parameter int SYNQ_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
+
   input  logic [47:0] syn_data,
   input  logic        syn_valid,
   output logic        syn_ready,
+
   output logic [31:0] bs_data,
   output logic        bs_valid,
   output logic        bs_last,
   output logic [1:0]  bs_bcnt,
   input  logic        bs_ready,
+
   input  logic        cfg_epb,
+
   output logic        init_req,
   output logic [1:0]  init_set,
-  output logic [5:0]  init_qp,
-  input  logic        init_we,
+  input  logic        init_valid,
+  input  logic        init_last,
   input  logic [7:0]  init_addr,
-  input  logic [31:0] init_data,
-  input  logic        init_done,
+  input  logic [63:0] init_word,
+
   output logic [31:0] cnt_bins,
   output logic [31:0] cnt_bytes,
   output logic [15:0] cnt_slices,
@@ -28,6 +36,7 @@ module ec_lane #(
   output logic [23:0] sq_bytes,
   output logic        sq_overflow,
   input  logic        sq_pop,
+
   output logic        idle
 );
 
@@ -36,6 +45,13 @@ module ec_lane #(
 
   logic [31:0] context_word [256];
   logic [31:0] init_writes;
+
+  // own initialization datapath, as in the real lane
+  logic [5:0]  init_qp;
+  logic        init_we;
+  logic [7:0]  init_store_addr;
+  logic [31:0] init_data;
+  logic        init_done;
   logic        epb_seen;
 
   logic [7:0][23:0] queue;
@@ -52,9 +68,24 @@ module ec_lane #(
   assign bs_bcnt = 2'd3;
   assign idle = !syn_valid && syn_ready && !bs_valid && !init_req;
 
+  ec_init_mac u_init_mac (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cancel(!init_req),
+    .valid(init_valid),
+    .last(init_last),
+    .addr(init_addr),
+    .qp(init_qp),
+    .word(init_word),
+    .init_we(init_we),
+    .init_addr(init_store_addr),
+    .init_data(init_data),
+    .init_done(init_done)
+  );
+
   always_ff @(posedge clk) begin
     if (init_we) begin
-      context_word[init_addr] <= init_data;
+      context_word[init_store_addr] <= init_data;
     end
   end
 

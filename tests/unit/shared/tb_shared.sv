@@ -4,6 +4,9 @@ module tb_shared;
 
   localparam int AHB_HALF = 5000;
 
+  // scan chains in the switched region: scan_out[7:3] of the top level
+  localparam int EN_CHAINS = 5;
+
   // +core_half=N runs the core clock at another ratio to the ahb clock
   int core_half = 3650;
 
@@ -319,11 +322,17 @@ module tb_shared;
     core_cycle++;
   end
 
+  logic [2:0] init_done_seen;
+
   assign init_req_seen = {dut.u_sw.u_lane2.init_req, dut.u_sw.u_lane1.init_req, dut.u_lane0.init_req};
+
+  // each lane's own initialization datapath ends its request
+  assign init_done_seen = {dut.u_sw.u_lane2.u_init_mac.init_done, dut.u_sw.u_lane1.u_init_mac.init_done,
+                           dut.u_lane0.u_init_mac.init_done};
 
   always @(posedge clk) begin
     for (int l = 0; l < 3; l++) begin
-      if (dut.u_init.init_done[l]) begin
+      if (init_done_seen[l]) begin
         init_cycles[l] = core_cycle - init_start[l];
       end
     end
@@ -413,7 +422,7 @@ module tb_shared;
     check(dut.cnt_bins[1] === 32'd0 && dut.cnt_bins[2] === 32'd0, {"counters not clamped ", when});
     check(dut.sq_valid[2:1] === 2'b00, {"slice queue not clamped ", when});
     check(dut.lane_idle[2:1] === 2'b11, {"idle not clamped to 1 ", when});
-    check(scan_out[7:4] === 4'd0, {"switched scan outputs not clamped ", when});
+    check(scan_out[7:8-EN_CHAINS] === '0, {"switched scan outputs not clamped ", when});
   endtask
 
   task automatic force_switched(input logic value);
@@ -435,7 +444,7 @@ module tb_shared;
     force dut.sw2_sq_valid = value;
     force dut.sw1_idle = !value;
     force dut.sw2_idle = !value;
-    force dut.sw_scan_out = {4{value}};
+    force dut.sw_scan_out = {EN_CHAINS{value}};
   endtask
 
   task automatic release_switched();
@@ -528,6 +537,9 @@ module tb_shared;
     syn_data = '0;
     syn_valid = 3'b000;
     bs_ready = 3'b111;
+
+    check($bits(dut.sw_scan_out) == EN_CHAINS, $sformatf("%0d switched scan chains, the test expects %0d",
+                                                         $bits(dut.sw_scan_out), EN_CHAINS));
 
     // power-on: both resets, region isolated
     repeat (5) @(posedge clk);
@@ -873,7 +885,7 @@ module tb_shared;
     force_switched(1'b1);
     test_mode = 1'b1;
     #1;
-    check(bs_valid[1] === 1'b1 && scan_out[7:4] === 4'hF, "test mode does not open the clamps");
+    check(bs_valid[1] === 1'b1 && scan_out[7:8-EN_CHAINS] === '1, "test mode does not open the clamps");
     test_mode = 1'b0;
     release_switched();
     ahb_expect(STATUS, 32'h0000_001F);
@@ -914,6 +926,7 @@ module tb_shared;
       $display("PASS tb_shared");
     end else begin
       $display("FAIL tb_shared: %0d errors", errors);
+      $fatal(1, "tb_shared failed");
     end
     $finish;
   end
@@ -921,7 +934,7 @@ module tb_shared;
   initial begin
     #50ms;
     $display("FAIL tb_shared: timeout");
-    $finish;
+    $fatal(1, "tb_shared timed out");
   end
 
 endmodule
