@@ -22,7 +22,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/* constraints/*.sdc constr
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts route final signoff early check-targets ci ci-signoff clean FORCE
+.PHONY: all synth floorplan place cts route final signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -70,7 +70,15 @@ check-targets: $(TARGET_DB)
 	FLOW_DB=$< FLOW_BUILD=$(BUILD) $(OPENROAD) -python scripts/check_targets.py
 
 ci-signoff:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
+
+# the model's round trips, the init image against Annex G's tables, and the unit benches
+unit:
+	$(PYTHON) -m model.check
+	$(PYTHON) tests/unit/annex_g/test_init.py
+	$(MAKE) --no-print-directory -C tests/unit/front run BUILD=$(CURDIR)/build/unit_front
+	$(MAKE) --no-print-directory -C tests/unit/back run BUILD=$(CURDIR)/build/unit_back
+	$(MAKE) --no-print-directory -C tests/unit/shared BUILD=$(CURDIR)/build/unit_shared
 
 # continuous integration
 # every step runs even after a failure, so that the closing line counts them all; the checks of the
@@ -83,6 +91,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; \
 	}; \
 	step ci-signoff || true; \
+	step unit || true; \
 	if step place; then step early || true; step check-targets || true; \
 	else failed=$$((failed + 2)); echo "ci: early and check-targets failed: no placed database"; fi; \
 	echo "$$passed passed, $$failed failed"; \
