@@ -69,3 +69,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - 856,885
      - :doc:`04_placement_queue_ready`
+   * - 06 placement, slice count from the byte total
+     - 80424b1
+     - placement (scratch checkout)
+     - -0.523
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`05_placement_init_word`
+   * - 07 placement, table word registered in the lanes
+     - c5ec42a
+     - placement (scratch checkout)
+     - -0.069
+     - \-
+     - -0.670
+     - \-
+     - \-
+     - 880,917
+     - :doc:`05_placement_init_word`
