@@ -468,12 +468,24 @@ Runs
        may have moved. Then ``bsN_ready`` is released. A second pass follows
        with nobody reading ``SLICE_BYTESn``. After it, the overflow bit of
        ``SLICESn`` is set when the case has more than eight slices, and the
-       queue holds the first eight counts of that pass.
+       queue holds the first eight counts of that pass. Further passes follow,
+       with the counts read, until every lane has completed at least 256
+       slices (five passes, 300 slices), and ``SLICESn``, ``BINSn`` and
+       ``BYTESn`` must then hold the totals, so that bit 8 of every slice
+       count is seen high.
      - DR-03, DR-10
    * - ``test=edges``
      - edges
-     - All lanes at full speed.
-     - DR-01, DR-05, DR-14
+     - All lanes at full speed, except for one pause of each lane's
+       ``bsN_ready``. The bench finds the first run of 48 or more equal bytes
+       in each lane's expected stream (the 64 bytes of 0xFF of the first
+       steered slice), which the packer's carry resolution releases at one
+       byte a cycle. ``bsN_ready`` falls once the lane has delivered every
+       word up to 258 words (the 256-word FIFO and its two-word read-ahead)
+       before the middle of that run, and rises again when the lane's syntax source has
+       accepted no word for 600 cycles. The FIFO thus becomes full while the
+       run is released, and a formed byte must wait behind it.
+     - DR-01, DR-05, DR-14, packer flow control
    * - ``test=same_word``
      - same_word
      - All lanes at full speed.
@@ -544,7 +556,9 @@ Runs
        until after the release, then with ``hclk`` running. Each time a read
        in the first cycle after the release must return the reset value
        0x0000_0107, and a ``BINS0`` read in the cycle after it must complete
-       without ERROR. Then ``hresetn`` is pulsed alone once lane 0 has
+       without ERROR. Then a ``TABLE`` half-1 write is abandoned by
+       ``hresetn``, as described under "Mutants" below, and the word must
+       read back unchanged. Then ``hresetn`` is pulsed alone once lane 0 has
        delivered a third of its bytes. ``CTRL`` read in the first cycle
        after that release returns its reset value, a ``BINS0`` read in the
        cycle after must complete without ERROR, and every lane must finish
@@ -636,6 +650,116 @@ the SRAM keeping them, except in ``test=core_reset``, which relies on it.
 Clamps cannot be told from a lane held in reset in an
 RTL run, since the rail never drops there. The gate-level isolation run covers
 that case.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check draws mutants of the RTL and runs every run of the
+bench on each; a mutant that no run fails survives. With the bench before the
+checks below, four mutants of the default draw survived. Three of them change
+behaviour that the specification defines, and the bench now checks it. The
+fourth changes nothing for any stream that keeps to the word order, as argued
+further below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Mutant
+     - Behaviour it changes
+     - Check, and its result on the mutant
+   * - ``ec_pack``, lane 1: ``!byte_valid`` inverted in the packer's
+       ``advance``
+     - A formed byte is dropped, and the next one taken in its place, when the
+       output FIFO is full. Bytes are normally formed far more slowly than
+       words leave, so the FIFO fills with no byte waiting, and the mutant
+       then stalls cleanly. A byte waits behind a full FIFO only when the FIFO
+       fills while the carry resolution releases a run at one byte a cycle.
+     - ``test=edges`` pauses each ``bsN_ready`` so that the FIFO fills in the
+       middle of the first 64-byte run (see "Runs"). Fail: 29 bytes of lane 1
+       slice 9 were lost, ``SLICE_BYTES1`` gave 62 bytes for 91, and the
+       words from byte 36 of that slice on mismatched.
+   * - ``ec_iso``: the pass signal inverted at the clamp of lane 2's
+       ``cnt_slices[8]``
+     - Bit 8 of ``SLICES2`` reads 0 while lane 2 is not isolated.
+     - ``test=short_slices`` runs five passes, 300 slices a lane, and reads
+       every ``SLICESn``. Fail: ``SLICES2`` read 0x8000_002C, expected
+       0x8000_012C.
+   * - ``ec_rst_sync`` in the register file: stage 2 of the AHB reset
+       synchronizer without reset
+     - The AHB domain behind the interface flip-flops enters reset only at
+       the next rising ``hclk`` edge, and not at all while ``hclk`` is
+       stopped, instead of at the assertion of ``hresetn``
+       (:doc:`specification`, "Clocks and resets"). A core request that the
+       AHB side has raised but the core side has not yet taken stays raised,
+       and the core side serves it during the reset.
+     - ``test=ahb_reset``, abandoned ``TABLE`` write, described below. Fail:
+       the word read back with the written value.
+   * - ``ec_binz``, lane 0: ``emit_kind == BIN_REGULAR`` stuck at 1 in
+       ``emit_blocked``
+     - None for a stream that keeps to the word order (argument below).
+     - none; all ten runs pass on it
+
+Each check was seen to fail once with the mutation applied by hand to a
+scratch copy of the RTL, with the ten runs built by Verilator as the sign-off
+builds them. Only the run named above failed in each case, and the ten runs
+passed on the unchanged RTL. With these checks the sign-off's mutant check
+drew the same 30 mutants and caught 29, the fourth one above surviving, and
+caught all 20 of the control-logic draw.
+
+Abandoned ``TABLE`` write. :doc:`interface`, "Resets", gives the rule: when
+``hresetn`` is asserted, a transfer in progress is abandoned, and only a step
+whose request the core side has already taken completes. The bench writes
+half 0 of a word of set 3 with its inverted image value, then issues a
+half-1 write of the word, with its inverted value, in an address phase
+chosen so that at most one rising ``clk`` edge lies between that phase and
+1 ns after the next ``hclk`` edge. At that edge the write must be in its wait
+states. The bench then stops ``hclk`` and, 1 ns after the edge, asserts
+``hresetn``. The bench assumes, as for any signal between the two
+asynchronous clocks, that a request reaches the core side through a
+synchronizer of at least two flip-flops. With one ``clk`` edge at most, the
+core side cannot have taken the request, and the transfer is abandoned.
+``hclk`` stays stopped for 32 ``clk`` cycles, ``hresetn`` is released,
+``hclk`` starts again, and both halves of the word must read back with their
+image values. The placement needs a ``clk`` period above 6.1 ns; the run
+stops with an error when it finds no such address phase within 64 ``hclk``
+cycles.
+
+The sequencing tasks of the bench are static class tasks, and Verilator 5.046
+does not evaluate continuous logic again when its input is a variable that
+only class tasks write. The mutant check's model of the RTL ORs a mutant
+select into the reset of the second synchronizer stage, so there the reset
+pin is logic of ``hresetn``, and with ``hresetn`` written by a class task
+that stage missed the assertion with no mutant on: the abandoned write
+landed and the sign-off's mutant check failed its run without a mutant. The
+bench therefore writes ``hresetn_drive``, and a module process copies it to
+``hresetn`` in the same time step. ``rst_n`` and ``pwr_iso_en`` are still
+written by class tasks, so a mutant on logic of those pins may be simulated
+wrongly in the same way.
+
+Equivalent mutant of ``ec_binz``. The mutant makes every real bin of lane 0
+wait while the lane's table is loaded, where the design makes only regular
+bins wait (:doc:`frontend`, "Slice start and initialization"). The load
+starts at a ``SLICE`` word and ends at ``init_done``, and the next ``SLICE``
+word waits for it under both. :doc:`interface`, "Syntax stream", and
+:doc:`syntax`, "Word order", require every slice to be ``SLICE``, then
+macroblocks, each an ``MB`` word followed by its syntax elements, then
+``END``, and every macroblock to hold ``mb_skip_flag`` in a P slice or
+``mb_type`` in an I slice. The first ``MB`` word of a slice codes no bin,
+words of unknown kinds and, in lane 0, the enhancement words code none, and
+both ``mb_skip_flag`` and ``mb_type`` start with a regular bin. The first real
+bin after the slice start is therefore regular and waits for ``init_done``
+under both versions, and every later bin of the slice follows it, when the
+load has ended and the mutated term no longer matters. A core reset or a
+cleared lane enable ends the load. So for every stream that keeps to the
+word order, the mutant changes no output and no register. It acts only on a
+slice with an empty macroblock, such as ``SLICE``, ``MB``, ``END``, which the
+interface excludes. In a scratch run of the bench with lane 0 coding two such
+slices, both versions gave the same bytes (0xFE 0x80 for each slice); the
+first slice's word left 18 cycles after its ``SLICE`` word with the design
+and 288 cycles after with the mutant. The same run also showed, with the
+design, ``STATUS`` reporting lane 0 busy after both slices were delivered,
+while its second table load was still running.
 
 Gate-level checks
 -----------------
