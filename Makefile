@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 PYTHON := python3
 STAMP := $(PYTHON) scripts/stamp.py
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
-FLOW := FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD)
+FLOW := FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
 SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # sources
@@ -22,7 +22,7 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/* constraints/*.sdc constr
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts route final signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts route final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -60,6 +60,20 @@ final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 
 # the final stage streams the GDS beside its database
 $(BUILD)/final.gds: $(BUILD)/6_final.odb ;
+
+# hand-off views: one session for each corner and power state, since with several corners loaded
+# every timing view would get the slow corner's clock-to-output
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func iso
+VIEWS := $(BUILD)/views
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(mode)_$(corner).lib))
+
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb flow/stages/views.tcl
+	@mkdir -p $(VIEWS) $(BUILD)/logs
+	$(FLOW) FLOW_IN=$< FLOW_OUT=$(VIEWS) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) -log $(BUILD)/logs/7_views_$*.log flow/stages/views.tcl
+
+views: $(VIEW_LIBS)
 
 # checks
 early: $(BUILD)/3_place.odb

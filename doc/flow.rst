@@ -42,6 +42,10 @@ Stages
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
      - fill, final reports, GDS
+   * - ``make views``
+     - ``views/``
+     - ``flow/stages/views.tcl``
+     - hand-off views, one session for each corner and power state
    * - ``make signoff``
      - ``build/signoff/incana_ec/``
      - ``signoff/incana_ec.toml``
@@ -515,9 +519,11 @@ layout (``flow/stages/final.tcl``). The block's clock settings are in
 ``flow/incana_ec/clock.tcl``, and the procedures that these stages share are
 in ``flow/lib/backend.tcl``. Every stage after the tree reads the constraints
 with ``clock_tree_built`` set, so clocks are propagated and the port budgets
-count from the registers' mean clock arrival. These stages have been run on
-earlier placements during their development, but not yet to a routed database
-of the current RTL, so no result of theirs is quoted as the block's.
+count from the registers' mean clock arrival. These three stages set their
+thread count from ``FLOW_THREADS``, 4 when it is unset; ``make`` passes its
+``THREADS``. On the placement of the current RTL the clock tree stage runs
+to its database, and the routing stage stops at global routing, which
+overflows; no routed result of the current RTL exists yet.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -535,8 +541,13 @@ register, clock gate and SRAM of ``u_sw``. The tree is built by
      - Value
      - Reason
    * - buffers
-     - ``sg13g2_buf_2``, ``buf_4`` and ``buf_8``; root ``buf_16``
-     - the kit has no dedicated clock buffers
+     - ``sg13g2_buf_2``, ``buf_4`` and ``buf_8``; root ``buf_8``; leaf
+       ``buf_4``
+     - the kit has no dedicated clock buffers. The root buffer also roots
+       the tree below each of the 168 clock gates and makes the delay chains
+       that balance the gated branches; with ``buf_16`` roots and ``buf_8``
+       leaves the tree took 42,000 um2 of the switched region's 669,000 um2
+       of rows, and 28,500 um2 with these
    * - leaf cluster
      - 8 sinks, at most 60 um across
      - the Liberty's fanout limit of 8 holds on clock nets too
@@ -577,15 +588,26 @@ skew).
 Region fix-ups
 ~~~~~~~~~~~~~~
 
-The tree builder, timing repair and antenna repair add cells that belong to
-no group, and the legalizer stops on an always-on cell deep inside the
-switched region. ``settle_region_cells`` runs before every legalization. It
-renames and moves the region's tree cells as above, gives antenna diodes and
-fill cells over the region the region's prefix, claims the other new cells
+The tree builder, timing repair and antenna repair add cells that belong to no
+group, and the legalizer stops on an always-on cell deep inside the switched
+region. ``settle_region_cells`` runs before every legalization. It renames and
+moves the region's tree cells as above, and so the clock gates that the
+builder clones from a gate of ``u_sw``. It moves into the region every chain
+of buffers that carries a switched output to clamps or to switched cells, so
+that no always-on cell takes an input from ``VDD_EN``; such a chain may hold
+buffers, inverters and the hold repair's delay cells. It gives antenna diodes
+and fill cells over the region the region's prefix, claims the other new cells
 inside the region by the placement stage's rule, moves every always-on cell
 left over the region to the nearest always-on row, adds the region's cells to
 its group, and connects the supply pins again, switched cells to ``VDD_EN``
 instance by instance.
+
+``check_isolation`` stops the clock tree, routing and final stages before
+they write their database when a net driven by a switched cell reaches a port
+or an always-on cell other than a clamp, a fill, decap or antenna cell. On the
+placed database it found one such net, a repair buffer between the switched
+``idle2`` output and its clamp, which the fix-ups of the clock tree stage then
+moved into the region.
 
 Legalization
 ~~~~~~~~~~~~
@@ -606,21 +628,30 @@ Timing repair
 
 After the tree and its legalization, the constraints are read again with
 ``clock_tree_built`` set, since the reference registers of the port budgets
-are chosen from propagated latencies. ``repair_timing`` then repairs setup
-and hold with the slow and fast Liberty (cells and SRAMs) loaded as two
-corners, hold with a margin of 0.05 ns. The same repair runs again on
-global-route parasitics in the routing stage.
+are chosen from propagated latencies. ``repair_design`` first mends slew,
+capacitance and fanout: the tree builder moves every clock gate to the centre
+of its sinks and the legalizer moves logic around the tree's buffers, which
+left enable nets of up to 1,000 um and a slew of 3.65 ns against the limit of
+2.51 ns on 40 nets. ``repair_timing`` then repairs setup and hold with the
+slow and fast Liberty (cells and SRAMs) loaded as two corners, hold with a
+margin of 0.05 ns. The same repairs run again on global-route parasitics in
+the routing stage.
 
 Routing
 ~~~~~~~
 
 Signals route on the layers and tracks of the setup, which match the cell
-grid (0.48 um across and 0.42 um up). Global routing takes the setup's
+grid (0.48 um across and 0.42 um up). The layers reach the pin access step
+and the detailed router through ``set_routing_layers``, since both refuse
+layer options of their own (DRT-0511). Global routing takes the setup's
 capacity reductions (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), which
 keep the crowded Metal2 pin layer free for the detailed router. The stage
-stops with the congestion report written when global routing overflows.
+stops with the congestion report written when global routing overflows; the
+overflow is summed from the report's congested gcell edges, and no report
+means none. The globally routed and repaired database is saved as
+``5_route_global.odb`` before detailed routing.
 Antennas are repaired with ``sg13g2_antennanp`` diodes after global routing,
-the detailed router runs on four threads, and at most two more rounds of
+the detailed router runs on the stage's threads, and at most two more rounds of
 antenna repair follow it.
 
 Final stage
@@ -660,9 +691,10 @@ Hand-off views
 ~~~~~~~~~~~~~~
 
 ``flow/stages/views.tcl`` writes the views for chip integration into
-``build/incana_ec/views/``. It runs once for each corner and power state, in
-a session of its own: with several corners loaded, every timing view would
-get the slow corner's clock-to-output and hide hold misses at the top. The
+``build/incana_ec/views/``. ``make views`` runs it once for each corner and
+power state, six sessions in all, since with several corners loaded every
+timing view would get the slow corner's clock-to-output and hide hold misses
+at the top. The
 ports' stand-in driving cells are left out, because ``write_timing_model``
 would count the clock port's driver into every arc and the top drives the
 ports with its own cells.
@@ -685,3 +717,7 @@ ports with its own cells.
      - parasitics of each corner
    * - ``incana_ec.v``
      - the final netlist
+   * - ``incana_ec.gds``
+     - a copy of ``final.gds``
+   * - ``incana_ec.upf``
+     - a copy of the power intent, ``constraints/incana_ec.upf``

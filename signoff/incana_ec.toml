@@ -1,14 +1,16 @@
 include = "signoff/incana_ec.limits.toml"
 design = "design.json"
 
-# a check that needs no routing can be run on an earlier stage with -D stage=3_place
+# a check that needs no routing can be run on an earlier stage with -D stage=3_place, and another
+# build folder judged with -D build=FOLDER
 [vars]
 stage = "6_final"
+build = "build/incana_ec"
 
 [files]
-synth = "build/incana_ec/1_synth.v"
-odb = "build/incana_ec/$stage.odb"
-gds = "build/incana_ec/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # modes: the first is the main one
 [[mode]]

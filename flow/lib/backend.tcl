@@ -1,9 +1,23 @@
+# threads
+# the stages after placement take their thread count from FLOW_THREADS, 4 when it is unset, so that a
+# run repeats with the count that it names
+proc set_stage_threads {} {
+  set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+  set_thread_count $threads
+  utl::info FLW 86 "running on $threads threads"
+}
+
 # hold is repaired to a margin rather than to zero, since the flow's parasitic estimates and the
 # extracted layout differ by a few tens of ps
 set hold_margin 0.05
 
 proc is_tree_cell_master {master} {
   return [regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]
+}
+
+# cells with one input that repair may put on a net: buffers, inverters and the hold repair's delay cells
+proc is_repeater_master {master} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} [$master getName]]
 }
 
 proc is_clock_gate {inst} {
@@ -113,6 +127,9 @@ proc place_region_clock_gates {} {
     set x 0
     set y 0
     set sinks [clock_sinks [output_net $inst]]
+    if {![llength $sinks]} {
+      continue
+    }
     foreach sink $sinks {
       set box [$sink getBBox]
       set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
@@ -243,6 +260,48 @@ proc settle_region_cells {} {
     incr renamed
   }
 
+  # clock gates that the tree builder cloned from a switched gate hang on the switched tree and
+  # belong to the region
+  foreach inst [$block getInsts] {
+    if {[is_switched $inst] || ![is_clock_gate $inst]} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [is_switched [$driver getInst]]} {
+      if {![inside_box $inst $region]} {
+        incr moved_distance [move_to_nearest_row $inst $inside_rows]
+        incr pulled
+      }
+      $inst rename $::switched_instance/[$inst getName]
+      incr renamed
+    }
+  }
+
+  # buffers, inverters and delay cells that carry a switched output to clamps or switched cells join
+  # the region, the whole chain of repeaters at once, so that no always-on cell takes an input from
+  # the switched supply
+  foreach inst [$block getInsts] {
+    if {[is_switched $inst] || ![is_repeater_master [$inst getMaster]] || ![$inst isPlaced]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $input]
+    if {$driver eq "" || ![is_switched [$driver getInst]]} {
+      continue
+    }
+    foreach buffer [switched_buffer_chain $inst] {
+      if {![inside_box $buffer $region]} {
+        incr moved_distance [move_to_nearest_row $buffer $inside_rows]
+        incr pulled
+      }
+      $buffer rename $::switched_instance/[$buffer getName]
+      incr renamed
+    }
+  }
+
   # always-on clock gates that the tree builder moved to their sinks' centre go back out first,
   # so that they are never claimed for the region
   foreach inst [$block getInsts] {
@@ -252,7 +311,7 @@ proc settle_region_cells {} {
     }
   }
 
-  # antenna diodes over the region take its supply and its group
+  # antenna diodes and fill over the region take its supply and its group
   foreach inst [$block getInsts] {
     if {![is_switched $inst] && [is_physical_only $inst] && [$inst isPlaced] && [inside_box $inst $region]} {
       $inst rename $::switched_instance/[$inst getName]
@@ -274,6 +333,64 @@ proc settle_region_cells {} {
   set joined [join_switched_group]
   utl::info FLW 80 "region: $renamed cells renamed into $::switched_instance, $pulled pulled in, $pushed pushed out ([format %.1f [expr {double($moved_distance) / [$block getDbUnitsPerMicron]}]] um moved in all), $joined joined $::switched_domain"
   connect_supplies
+}
+
+# the repeaters from one onward, when every cell that they feed is switched or a clamp
+proc switched_buffer_chain {inst} {
+  set chain {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue buffer]
+    lappend chain $buffer
+    set net [output_net $buffer]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return {}
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_switched $load] || [is_clamp $load]} {
+        continue
+      }
+      if {![is_repeater_master [$load getMaster]]} {
+        return {}
+      }
+      lappend queue $load
+    }
+  }
+  return $chain
+}
+
+# isolation
+# a switched output may reach always-on logic only through a clamp; fill, decap and antenna cells take
+# no signal. Any other always-on load, or a port, on a net that a switched cell drives stops the stage
+proc check_isolation {} {
+  set crossings {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_switched [$driver getInst]]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend crossings "[$net getName] to port [$bterm getName]"
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || [is_switched $load] || [is_clamp $load] || [is_physical_only $load]} {
+        continue
+      }
+      lappend crossings "[$net getName] to [$load getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach crossing [lrange $crossings 0 9] {
+    utl::warn FLW 46 "unclamped switched output: $crossing"
+  }
+  if {[llength $crossings]} {
+    utl::error FLW 47 "[llength $crossings] always-on loads take a switched output without a clamp"
+  }
+  utl::info FLW 48 "every switched output reaches always-on logic through a clamp"
 }
 
 # SRAM clock pins
@@ -434,24 +551,23 @@ proc report_clock_tree {file} {
   puts [exec cat $file]
 }
 
-# global-route congestion, from the router's own summary, to the stage's report
-proc global_route_logged {file args} {
-  utl::teeStringBegin
-  set failed [catch {global_route {*}$args} message]
-  set log [utl::teeStringEnd]
-  set out [open $file w]
-  puts $out $log
-  close $out
-  set overflow ""
-  foreach line [split $log \n] {
-    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
-      set overflow $total
+# global-route overflow, summed over the congested gcell edges of the router's congestion report; the
+# router writes no report when nothing is congested, and lists at most 10,000 edges of each direction,
+# so a large overflow is counted short but never as none
+proc congestion_overflow {file} {
+  set edges 0
+  set overflow 0
+  if {[file exists $file]} {
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+      if {[regexp {overflow:(\d+)} $line -> count]} {
+        incr edges
+        incr overflow $count
+      }
     }
+    close $in
   }
-  if {$failed} {
-    return -code error "$message (overflow $overflow)"
-  }
-  return $overflow
+  return [list $edges $overflow]
 }
 
 # routing violations listed by the detailed router

@@ -1,7 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/physical.tcl
 source flow/lib/backend.tcl
-set_thread_count 4
+set_stage_threads
 
 load_design
 set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
@@ -9,24 +9,29 @@ estimate_parasitics -placement
 
 source flow/$block/clock.tcl
 
+# legal placement
 # the tree's buffers keep the places the builder chose, and the logic around them moves instead; in
 # the crowded bands between the SRAMs that can take a cell as far as in placement
 settle_region_cells
 detailed_placement -max_displacement {1000 500}
 check_placement -verbose
 
-# port budgets count from the registers' mean clock arrival, so the constraints are read again
-# once the tree exists and clocks are propagated
+# propagated clocks
+# port budgets count from the registers' mean clock arrival, so the constraints are read again once
+# the tree exists
 set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
-report_clock_tree $reports/${stage_name}_clock_tree.rpt
 
-# timing repair at the slow and fast corners
+# electrical and timing repair at the slow and fast corners
+# the tree builder moves every clock gate to the centre of its sinks, and the legalizer moves logic
+# around the tree's buffers, so enable and data nets grow long enough to break slew limits
 set placed [placement_snapshot]
+repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
+# legal placement of the repair's cells
 settle_region_cells
 legalize_changed_cells $placed
 optimize_mirroring
@@ -37,4 +42,5 @@ estimate_parasitics -placement
 report_stage $stage_name
 report_clock_slack slow $reports/${stage_name}_clock_slack.rpt
 report_clock_tree $reports/${stage_name}_clock_tree.rpt
+check_isolation
 save_design

@@ -1,7 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/physical.tcl
 source flow/lib/backend.tcl
-set_thread_count 4
+set_stage_threads
 
 set ::clock_tree_built 1
 load_design
@@ -15,6 +15,7 @@ settle_region_cells
 check_placement -verbose
 
 # database, DEF and netlist are written before extraction, which drops the router's patches
+check_isolation
 save_design
 write_def $stem.def
 write_verilog -remove_cells $fill_cells $stem.v

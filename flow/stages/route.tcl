@@ -1,28 +1,31 @@
 source flow/lib/flow.tcl
 source flow/lib/physical.tcl
 source flow/lib/backend.tcl
-set_thread_count 4
+set_stage_threads
 
 set ::clock_tree_built 1
 load_design
 set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
 
 # global route
-# an overflow stops the stage with the congestion map written, since the detailed router would
-# spend hours on it
+# an overflow stops the stage with the congestion report written, since the detailed router would
+# spend hours on it; 20 rounds of rerouting bound the time spent on an overflowing layout
 set_layer_adjustments
 pin_access
-set overflow [global_route_logged $reports/${stage_name}_global.log -congestion_iterations 50 \
-  -congestion_report_file $reports/${stage_name}_congestion.rpt -allow_congestion]
-if {$overflow ne "" && $overflow > 0} {
+set congestion $reports/${stage_name}_congestion.rpt
+file delete -force $congestion
+global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
+lassign [congestion_overflow $congestion] edges overflow
+if {$overflow > 0} {
   write_db $build/${stage_name}_overflow.odb
-  utl::error FLW 90 "global routing overflows by $overflow tracks; see $reports/${stage_name}_congestion.rpt"
+  utl::error FLW 90 "global routing overflows: $edges congested gcell edges with $overflow tracks of overflow in $congestion, which lists at most 10,000 edges of each direction; the router's final congestion report above gives the total"
 }
 estimate_parasitics -global_routing
 report_stage ${stage_name}_global
 
-# timing repair on global-route parasitics
+# electrical and timing repair on global-route parasitics
 set placed [placement_snapshot]
+repair_design
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
@@ -40,6 +43,9 @@ legalize_changed_cells $placed
 global_route -end_incremental
 check_placement -verbose
 
+# the globally routed database, from which detailed routing can be run again
+write_db $build/${stage_name}_global.odb
+
 # detailed route
 # every later round of antenna repair reruns the router's first passes, so at most two follow
 set drc_report $reports/${stage_name}_drc.rpt
@@ -56,4 +62,5 @@ utl::info FLW 92 "[count_route_violations $drc_report] routing violations after 
 estimate_parasitics -global_routing
 report_stage $stage_name
 report_clock_tree $reports/${stage_name}_clock_tree.rpt
+check_isolation
 save_design

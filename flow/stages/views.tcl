@@ -38,3 +38,7 @@ write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $v
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 file copy -force $final.v $views/$design.v
 file copy -force $final.$corner.spef $views/${design}_$corner.spef
+
+# layout and power intent
+file copy -force [file dirname $::env(FLOW_IN)]/final.gds $views/$design.gds
+file copy -force constraints/$design.upf $views/$design.upf
