@@ -1,14 +1,16 @@
 include = "signoff/incana_ec.limits.toml"
 design = "design.json"
 
-# a check that needs no routing can be run on an earlier stage with -D stage=3_place
+# a check that needs no routing can be run on an earlier stage with -D stage=3_place, and another
+# build folder judged with -D build=FOLDER
 [vars]
 stage = "6_final"
+build = "build/incana_ec"
 
 [files]
-synth = "build/incana_ec/1_synth.v"
-odb = "build/incana_ec/$stage.odb"
-gds = "build/incana_ec/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/final.gds"
 
 # modes: the first is the main one
 [[mode]]
@@ -52,9 +54,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 # supply taps, as the power grid script writes them to build/incana_ec/power_sources.toml; they move with the outline
 [power]
-sources.VDD = [["TopMetal2", 242.000, 1904.120], ["TopMetal2", 122.300, 1.000], ["TopMetal2", 720.800, 1904.120], ["TopMetal2", 361.700, 1.000], ["TopMetal2", 1239.500, 1904.120], ["TopMetal2", 641.000, 1.000]]
-sources.VSS = [["TopMetal2", 281.900, 1904.120], ["TopMetal2", 800.600, 1904.120], ["TopMetal2", 1319.300, 1904.120], ["TopMetal2", 441.500, 1.000], ["TopMetal2", 1199.600, 1.000], ["TopMetal2", 1957.700, 1.000]]
-sources.VDD_EN = [["TopMetal2", 1119.800, 302.000], ["TopMetal2", 1119.800, 702.000], ["TopMetal2", 1877.900, 302.000], ["TopMetal2", 1877.900, 702.000]]
+sources.VDD = [["TopMetal2", 245.420, 2009.960], ["TopMetal2", 125.720, 1.000], ["TopMetal2", 764.120, 2009.960], ["TopMetal2", 405.020, 1.000], ["TopMetal2", 1322.720, 2009.960], ["TopMetal2", 684.320, 1.000]]
+sources.VSS = [["TopMetal2", 285.320, 2009.960], ["TopMetal2", 843.920, 2009.960], ["TopMetal2", 1362.620, 2009.960], ["TopMetal2", 444.920, 1.000], ["TopMetal2", 1242.920, 1.000], ["TopMetal2", 2040.920, 1.000]]
+sources.VDD_EN = [["TopMetal2", 1203.020, 302.000], ["TopMetal2", 1203.020, 782.000], ["TopMetal2", 2001.020, 302.000], ["TopMetal2", 2001.020, 782.000]]
 
 # scan
 [[inserted]]

@@ -25,8 +25,10 @@ proc on_sites {x} {
 }
 
 # outline
-# until rtl freeze the standard-cell area is the plan's estimate; at freeze it becomes the measured area
-set standard_cell_area 650000.0
+# The standard-cell area was the plan's estimate until RTL freeze. At freeze it is the area that this
+# script measures on the netlist with scan flops (netlist_cell_area below), for the RTL of commit c5ec42a:
+# 865,863 um2. It is typed in, so that the outline stays fixed when the netlist changes later.
+set standard_cell_area 865863.0
 set target_utilization 0.52
 set macro_area 0.0
 set netlist_cell_area 0.0
