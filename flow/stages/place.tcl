@@ -46,6 +46,16 @@ utl::info FLW 70 "[claim_new_cells] new cells join $switched_instance"
 join_switched_group
 connect_supplies
 detailed_placement -max_displacement {1000 500}
+
+# legalization moves the repair's cells, in the crowded region by tens of um, and took one run from
+# +0.002 to -0.394 ns (the isolation enable's fanout tree); a second repair mends the paths that it
+# broke, on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+utl::info FLW 70 "[claim_new_cells] new cells join $switched_instance"
+join_switched_group
+connect_supplies
+detailed_placement -max_displacement {1000 500}
 optimize_mirroring
 check_placement -verbose
 
