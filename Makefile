@@ -18,7 +18,12 @@ SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_12
 
 # sources
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES := $(wildcard flow/lib/*.tcl flow/$(BLOCK)/* constraints/*.sdc constraints/*.upf scripts/utilization.py scripts/layout_png.py)
+# what every physical stage reads, and what only the stages from the clock tree on read, so that a change
+# to the clock tree or routing scripts does not redo placement
+FLOW_FILES := $(wildcard flow/lib/flow.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl \
+  flow/lib/physical.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl \
+  constraints/*.sdc constraints/*.upf scripts/utilization.py scripts/layout_png.py)
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*))
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
@@ -38,18 +43,18 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 # each stage reads the previous result and writes its own database, and reruns only when an input's content changes
 define stage
 $(BUILD)/$(1).stamp: $(2) FORCE
-	@$$(STAMP) $$@ $(2) flow/stages/$(3).tcl $$(FLOW_FILES) --text "$$(OPENROAD_VERSION)"
+	@$$(STAMP) $$@ $(2) flow/stages/$(3).tcl $$($(4)) --text "$$(OPENROAD_VERSION)"
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$$(FLOW) FLOW_IN=$(2) FLOW_OUT=$$@ $$(OPENROAD) -log $(BUILD)/logs/$(1).log flow/stages/$(3).tcl
 endef
 
-$(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan))
-$(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place))
-$(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts))
-$(eval $(call stage,5_route,$(BUILD)/4_cts.odb,route))
-$(eval $(call stage,6_final,$(BUILD)/5_route.odb,final))
+$(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,FLOW_FILES))
+$(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place,FLOW_FILES))
+$(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts,BACKEND_FILES))
+$(eval $(call stage,5_route,$(BUILD)/4_cts.odb,route,BACKEND_FILES))
+$(eval $(call stage,6_final,$(BUILD)/5_route.odb,final,BACKEND_FILES))
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -200,13 +200,18 @@ place_sram $sram(nbr,2) [expr {[on_sites [expr {$region_right - $line_width}]] -
 place_sram $sram(nbr,0) $margin_x $line0_y R0
 
 # init tables
-# stacked along the west edge up to the northwest corner, pins down towards the init engine
+# two pairs stacked along the west edge up to the northwest corner. In each pair the lower table has
+# its pins up and the upper one its pins down, so that both face one channel, and the pairs stand back
+# to back. No table's nets then have to cross another table, which no vertical signal layer can do
+# (the SRAMs block Metal1 to Metal4); the channels open east towards the init engine
 set tables_bottom [expr {$line0_y + $line_height}]
 set tables_top [expr {$height - $margin_y}]
-set table_channel [expr {($tables_top - $tables_bottom - 4 * $line_height) / 4}]
-for {set index 0} {$index < 4} {incr index} {
-  set y [rows_below [expr {$tables_bottom + ($index + 1) * $table_channel + $index * $line_height}]]
-  place_sram $sram(tab,$index) $margin_x $y R0
+set back_gap [expr {4 * $row_height}]
+set table_channel [expr {($tables_top - $tables_bottom - 4 * $line_height - 3 * $back_gap) / 2}]
+set y [on_rows [expr {$tables_bottom + $back_gap}]]
+foreach {index orient gap} [list 0 MX $table_channel 1 R0 $back_gap 2 MX $table_channel 3 R0 0] {
+  place_sram $sram(tab,$index) $margin_x $y $orient
+  set y [on_rows [expr {$y + $line_height + $gap}]]
 }
 
 # keep-outs
