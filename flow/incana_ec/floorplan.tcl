@@ -194,7 +194,9 @@ lassign [macro_size $sram(nbr,0)] line_width line_height
 set front_band [expr {30 * $row_height}]
 set line0_y [expr {$half + 8 * $row_height}]
 set line1_y [on_rows [expr {$ctx_y + $two_port_height + $front_band}]]
-set line2_y [rows_below [expr {$half - $margin_y - 4 * $row_height - $line_height}]]
+# lane 2's line stands against the core's edge under the notch: a strip of rows above it would be
+# reachable only around one of the two lines, and cells placed there overflowed global routing
+set line2_y [rows_below [expr {$half - $margin_y - $line_height}]]
 place_sram $sram(nbr,1) $column_x(1) $line1_y R0
 place_sram $sram(nbr,2) [expr {[on_sites [expr {$region_right - $line_width}]] - $site_width}] $line2_y R0
 place_sram $sram(nbr,0) $margin_x $line0_y R0
