@@ -10,7 +10,7 @@ set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
 # global route
 # an overflow stops the stage with the congestion report written, since the detailed router would
 # spend hours on it; 20 rounds of rerouting bound the time spent on an overflowing layout
-set_layer_adjustments
+source flow/$block/route.tcl
 pin_access
 set congestion $reports/${stage_name}_congestion.rpt
 file delete -force $congestion
