@@ -7,13 +7,16 @@ MAKEFLAGS += --no-builtin-rules
 BLOCK := incana_ec
 BUILD := build/$(BLOCK)
 CONFIG := signoff/$(BLOCK).toml
+# thread counts are pinned, since a stage repeats exactly only at the same count; the stages from the
+# clock tree on, which CI does not run, take eight
 THREADS := 4
+BACKEND_THREADS := 8
 export TMPDIR := /tmp
 
 PYTHON := python3
 STAMP := $(PYTHON) scripts/stamp.py
-OPENROAD := openroad -exit -no_splash -threads $(THREADS)
-FLOW := FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
+OPENROAD = openroad -exit -no_splash -threads $(THREADS)
+FLOW = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
 SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # sources
@@ -55,6 +58,8 @@ $(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place,FLOW_FILES))
 $(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts,BACKEND_FILES))
 $(eval $(call stage,5_route,$(BUILD)/4_cts.odb,route,BACKEND_FILES))
 $(eval $(call stage,6_final,$(BUILD)/5_route.odb,final,BACKEND_FILES))
+
+$(BUILD)/4_cts.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
