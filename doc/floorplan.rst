@@ -18,32 +18,39 @@ Outline
 
 The L's area is H x 1.2 H less H/2 x 0.4 H, which is H squared, so H is the
 square root of the area that gives 52% utilization. Until RTL freeze the
-standard-cell area is the plan's estimate, a variable of the floorplan
-script, and the macro area is read from the netlist's 13 SRAMs. H is rounded to
-two rows (7.56 um), so that H/2 falls on a row edge, and W to three sites
-(1.44 um), so that W/3 and 2W/3 fall on the site grid.
+standard-cell area was the plan's estimate, 650,000 um2. At RTL freeze it is
+the area that the floorplan script measures on the netlist with scan flops,
+for the RTL of commit c5ec42a, and it is typed into the script as a variable,
+so that the outline stays fixed when the netlist changes later. The macro area
+is read from the netlist's 13 SRAMs. H is rounded to two rows (7.56 um), so
+that H/2 falls on a row edge, and W to three sites (1.44 um), so that W/3 and
+2W/3 fall on the site grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - standard cells, estimate
-     - 650,000 um2
+   * - standard cells, measured on the netlist with scan flops
+     - 865,863 um2
    * - SRAMs, 6 x 2P 256x32 (96,266 um2) and 7 x 1P 256x64 (93,181 um2)
      - 1,229,863 um2
    * - area at 52% utilization
-     - 3,615,121 um2
-   * - H, from its square root 1,901.35 um
-     - 1,905.12 um (252 x 7.56 um)
-   * - W = 1.2 H, 2,286.14 um
-     - 2,286.72 um (1,588 x 1.44 um)
+     - 4,030,242 um2
+   * - H, from its square root 2,007.55 um
+     - 2,010.96 um (266 x 7.56 um)
+   * - W = 1.2 H, 2,413.15 um
+     - 2,413.44 um (1,676 x 1.44 um)
    * - W/3, H/2 (the notch)
-     - 762.24 um, 952.56 um
+     - 804.48 um, 1,005.48 um
    * - L area
-     - 3,630,397 um2
-   * - utilization at the estimate
+     - 4,044,443 um2
+   * - bounding box, W x H
+     - 4,853,331 um2
+   * - utilization of the netlist
      - 51.8%
+   * - core margins
+     - 15.36 um (32 sites) east and west, 15.12 um (4 rows) north and south
 
 The core is inset from the die by 32 sites (15.36 um) east and west and by
 four rows (15.12 um) north and south, along the notch's edges too. Rows are
@@ -55,17 +62,23 @@ capacity. It is opened to full density, since no row reaches the notch.
 
 ``scripts/utilization.py`` measures utilization as standard cells (fill and
 decap excluded) plus macros over the L area, from the database of any stage.
-At RTL freeze the estimate is replaced by the measured standard-cell area and
-the outline is derived again.
+At RTL freeze the estimate was replaced by the measured standard-cell area and
+the outline derived again, which took it from 2,286.72 x 1,905.12 um to
+2,413.44 x 2,010.96 um.
 
-The present netlist is larger than the estimate, with 837,739 um2 of standard
-cells in 50,377 instances once the flops are scan flops. About 6,000 of the
-instances are tie cells, most of them on the SRAMs' constant BIST and
-bit-mask pins, one a pin. At this outline that is 57.0% utilization, and
-57.9% after placement with its repair buffers. The switched region is the
-tight part. Its rows (669,000 um2 after keep-outs) hold 510,000 um2 of
-``u_sw`` cells, 76%, while the always-on rows are at 25%. At RTL freeze the
-measured area gives H = 1,995.84 um, and the region's rows grow by about 10%.
+The figures of this chapter come from ``make place`` at the frozen outline,
+with the flow of commit 41418cd and the RTL of commit c5ec42a; only the
+tables' positions, lane 2's neighbour line and the last paragraph of the
+placement section come from the runs of commits e807288 (tables in facing
+pairs) and 4882aab (lane 2's line moved up by four rows). That netlist has 865,863 um2 of standard cells in 51,443
+instances once the flops are scan flops. 6,347 of the instances are tie cells,
+one a pin: 2,975 on the SRAMs' constant BIST and bit-mask pins, 3,370 on the
+reset pins of scan flops that stand for flops without a reset, and two on data
+pins. At this outline that is 51.8% utilization, and 52.3% after placement
+with its repair buffers (883,596 um2 of standard cells). The switched region
+is still the tight part. After placement its rows (829,384 um2 after
+keep-outs) hold 528,009 um2 of ``u_sw`` cells, 64%, while the always-on rows
+(1,563,947 um2) hold 355,588 um2, 23%.
 
 Regions
 -------
@@ -78,19 +91,19 @@ Regions
      - Domain
      - Holds
    * - lane 0 column
-     - x 15.36 to 762.24, y 15.12 to 952.56
+     - x 15.36 to 804.48, y 15.12 to 1,005.48
      - always on
      - lane 0, the syntax skid buffers of lanes 1 and 2
    * - south strip
-     - x 762.24 to 2271.36, y 15.12 to 45.36
+     - x 804.48 to 2,398.08, y 15.12 to 45.36
      - always on
      - clamps and output flops of ``bs1`` and ``bs2``
    * - switched region ``PD_EN``
-     - x 762.24 to 2271.36, y 45.36 to 952.56
+     - x 804.48 to 2,398.08, y 45.36 to 1,005.48
      - VDD_EN
      - ``u_sw``, which is lanes 1 and 2 and their six SRAMs
    * - upper block
-     - x 15.36 to 1509.12, y 952.56 to 1890.00
+     - x 15.36 to 1,593.60, y 1,005.48 to 1,995.84
      - always on
      - init tables, ``u_init``, ``u_regs``, ``u_pwr``, lane 0's neighbour line
 
@@ -133,37 +146,41 @@ upright on Metal4 across its full height.
      - Orientation
      - Pins face
    * - ``u_lane0.u_ofifo``
-     - 37.44, 56.70
+     - 58.56, 56.70
      - MX
      - north, the lane's back end
    * - ``u_lane0.u_ctx``
-     - 37.44, 374.22
+     - 58.56, 374.22
      - R0
      - south, the lane's back end
    * - ``u_sw/u_lane1.u_ofifo``, ``u_sw/u_lane1.u_ctx``
-     - 770.40, 56.70 and 374.22
+     - 812.64, 56.70 and 374.22
      - MX, R0
      - as lane 0
    * - ``u_sw/u_lane2.u_ofifo``, ``u_sw/u_lane2.u_ctx``
-     - 1,568.16, 56.70 and 374.22
+     - 1,694.88, 56.70 and 374.22
      - MX, R0
      - as lane 0
    * - ``u_sw/u_lane1.u_nbr``
-     - 770.40, 623.70
+     - 812.64, 623.70
      - R0
      - south, lane 1's front end
    * - ``u_sw/u_lane2.u_nbr``
-     - 1,486.56, 801.36
+     - 1,613.28, 869.40
      - R0
      - south, lane 2's front end
    * - ``u_lane0.u_nbr``
-     - 15.36, 982.80
+     - 15.36, 1,035.72
      - R0
      - south, lane 0's front end
-   * - ``u_init.u_tab0`` to ``u_tab3``
-     - x 15.36, y 1,179.36, 1,375.92, 1,572.48 and 1,769.04
+   * - ``u_init.u_tab0`` and ``u_tab2``
+     - x 15.36, y 1,168.02 and 1,580.04
+     - MX
+     - north, into the pair's channel
+   * - ``u_init.u_tab1`` and ``u_tab3``
+     - x 15.36, y 1,447.74 and 1,859.76
      - R0
-     - south, towards ``u_init``
+     - south, into the pair's channel
 
 In each lane the output FIFO is nearest the south pins with its pins up, and
 the context store sits above it with its pins down, so the select stage, the
@@ -171,31 +188,47 @@ coder and the packer share one band of 48 rows (181 um) between the two pin
 rows, with the coder at the middle of the context store's pin edge. The front
 end (syntax queue, binarizer, context selector) lies above the context store,
 under its neighbour line. The two-port SRAMs are 702.83 um wide. Lane 0's pair
-is centred in its 747 um column, lane 1's sits 8 um inside the region's west
-edge and lane 2's against the core's east edge. That leaves a channel of 95 um
+is centred in its 789 um column, lane 1's sits 8 um inside the region's west
+edge and lane 2's against the core's east edge. That leaves a channel of 179 um
 between lanes 1 and 2, which keeps a row at every height of the lower half.
 
-The neighbour lines are 784.48 um wide and do not fit a column. Lanes 1 and
-2 stack theirs one above the other across the region, each over its own
-column and overlapping the other's by 68 um, 59 um apart. Lane 0's stands in
-the upper block's southwest corner, eight rows above the region's top edge, so
-that the always-on rows beside that edge keep their height levels. The four
-init tables stack above it along the west edge up to the northwest corner,
-with channels of 78 um. They face south, towards the init engine at the upper
-block's south centre, which is nearest all three context stores. The register
-file and power control sit under the north pins, east of the table stack.
+The neighbour lines are 784.48 um wide, 4.64 um less than lane 0's column.
+Lanes 1 and 2 stack theirs at two heights of the region, each over its own
+column, 127 um apart in height and 16 um apart across, so that they do not
+overlap. Lane 2's stands against the core's edge under the notch: with four
+rows above it, cells placed in that strip could be reached only around one of
+the two lines, and global routing overflowed there by 600 to 960 tracks. With
+both changes below, global routing of the placed design at the frozen outline
+has no overflow (commit 4882aab, routing stage's capacities). Lane 0's stands
+in the upper block's southwest corner, eight rows
+above the region's top edge, so that the always-on rows beside that edge keep
+their height levels. The four init tables stack above it along the west edge
+up to the northwest corner in two pairs. In each pair the lower table has its
+pins up and the upper one its pins down, so that both open into one channel of
+161 um, and the pairs stand back to back, four rows apart. No table's nets
+cross another table, which no vertical signal layer could do, since an SRAM
+blocks Metal1 to Metal4 and Metal5 runs across. The channels open east. In
+the placement the init engine's cells gather in the lower pair's channel. The
+register file and power control sit under the north pins, east of the table
+stack.
+
+An earlier floorplan stacked all four tables with their pins down. Global
+routing of the placed design then overflowed by about 3,900 tracks on gcell
+edges of no capacity over the tables, where the nets of the upper tables
+crossed the lower ones; with the pairs that overflow is gone (the flow's
+adjustments lowered to 0.8, 0.4, 0.3, 0.1 and 0.1 in both trials, 20 rounds).
 
 Keep-outs and channels
 ----------------------
 
 Rows stop 15 um short of an SRAM's pin edge, two rows (7.56 um) short of its
 opposite edge and 2 um short of its sides. The pin-edge band leaves room for
-the Metal2 escapes of about 330 connected pins per SRAM, most of them tie-offs
+the Metal2 escapes of about 340 connected pins per SRAM, most of them tie-offs
 of the BIST and bit-mask pins. The back edge needs only enough room to keep
 the rails off the macro. Row pieces narrower than 90 um, a strap pitch and a
-strap, are dropped, since such a sliver could miss a supply strap. The 30 um
+strap, are dropped, since such a sliver could miss a supply strap. The 51 um
 channel between lanes 0 and 1 therefore holds no cells and serves for routing,
-while the 95 um channel between lanes 1 and 2 keeps its rows.
+while the 179 um channel between lanes 1 and 2 keeps its rows.
 
 The detailed placer numbers rows by height level and misjudges region
 placement above a level that has no row at all, so the stage stops if any row
@@ -217,13 +250,13 @@ notch's edges or on the east edge.
      - Span (um)
    * - west
      - ``syn0_*``, ``syn1_*``, ``syn2_*`` (150), lane 0 at the top
-     - y 531.2 to 932.6, beside the lane front ends
+     - y 531.3 to 985.3, beside the lane front ends
    * - south
      - ``bs0_*``, ``bs1_*``, ``bs2_*`` (37 each)
      - 150 um centred under each lane's column
    * - north
      - test, clocks, resets, AHB and power control (137)
-     - x 839.8 to 1,484.5, east of the table stack and west of the notch
+     - x 840.0 to 1,569.1, east of the table stack and west of the notch
 
 Syntax words of lanes 1 and 2 cross lane 0's column above its context store,
 where Metal3 and Metal5 run freely.
@@ -279,7 +312,7 @@ clear of the SRAM pins' ends, which lie 1 um above a row edge.
 pdngen builds the region's grid apart from the always-on grid. The ground
 straps are then joined in metal. Each pair of collinear VSS straps on
 TopMetal1 or TopMetal2 that face each other across a gap free of other shapes
-is bridged, 40 joints in all, at the region's west, south and north edges.
+is bridged, 42 joints in all, at the region's west, south and north edges.
 
 Supply pins exist only at the taps, all on TopMetal2. An edge tap is 16 um
 wide and runs from the die edge to the nearest strap of its own net. A strap
@@ -294,13 +327,13 @@ stands between two TopMetal1 straps.
      - Position (um)
    * - VDD
      - 3 north, 3 south under the lane 0 column
-     - north edge at x 242.0, 720.8 and 1,239.5, south edge at x 122.3, 361.7 and 641.0
+     - north edge at x 245.4, 764.1 and 1,322.7, south edge at x 125.7, 405.0 and 684.3
    * - VSS
      - 3 north, 3 south under the lane columns
-     - north edge at x 281.9, 800.6 and 1,319.3, south edge at x 441.5, 1,199.6 and 1,957.7
+     - north edge at x 285.3, 843.9 and 1,362.6, south edge at x 444.9, 1,242.9 and 2,040.9
    * - VDD_EN
      - 4 over the region, one in each quarter
-     - (1,119.8, 302.0), (1,119.8, 702.0), (1,877.9, 302.0), (1,877.9, 702.0)
+     - (1,203.0, 302.0), (1,203.0, 782.0), (2,001.0, 302.0), (2,001.0, 782.0)
 
 The floorplan stage writes these points to ``build/incana_ec/power_sources.toml``
 as a ``[power]`` table of ``sources``, in the form the sign-off configuration
@@ -328,7 +361,8 @@ mesh has 0.17 ohm per square vertically and 0.12 ohm per square horizontally,
 and a tap's 16 um of TopMetal2 carries its current into it. A rail segment and
 its stacked via add well under 1 mV.
 
-The placed design was analysed with OpenROAD's ``analyze_power_grid`` at the
+The placed design at the plan's outline (2,286.72 x 1,905.12 um), with an
+earlier netlist, was analysed with OpenROAD's ``analyze_power_grid`` at the
 typical corner, with the taps as the only sources (the block pins) and every
 net and SRAM enable toggling at 15% of the clock. That gives 119 mW in all,
 55 mW on VDD and 64 mW on VDD_EN. The figures below are the worst cell supply
@@ -363,8 +397,10 @@ One cell and its neighbours are left out of the table: the switched region's
 clock gate ``u_pwr.u_sw_gate``, which before the clock tree is built drives
 all 4,434 flops of ``u_sw`` alone and so draws the whole clock net's current
 through 26 um of Metal1 rail (71 mV on VDD, 21 mV on VSS). With the tree in
-place that current is spread over the tree's buffers. The drop is judged again
-by sign-off on the routed design, at the workload's power.
+place that current is spread over the tree's buffers. These figures predate
+the frozen outline, at which the region is larger and the taps have moved (see
+above). The drop is judged again by sign-off on the routed design, at the
+workload's power.
 
 Placement
 ---------
@@ -373,15 +409,21 @@ Global placement is timing-driven, with the region's fence, at a target
 density of 0.60. It weighs the nets once, at 30% overflow, since each weighing
 runs a trial repair that takes about ten minutes at this size, and it keeps
 none of its trial buffers, because cells it adds would join no group. Scan
-chains are stitched on the global placement. Electrical repair follows, then a
-repair of the worst setup paths on the placement's parasitic estimate, which
-leaves the total negative slack to the clock tree stage. New cells join the
-region as described above, and the legalizer may move an always-on cell up to
-1,000 um across and 500 um up or down, since the global placer can leave it
-deep inside the fence.
+chains are stitched on the global placement. Electrical repair follows, then
+a repair of every failing setup endpoint on the legal placement's parasitic
+estimate, and a second such repair once the first repair's cells are
+legalized, since legalization moves them and breaks some of the paths it
+mended. New cells join the region as described above, and the legalizer may
+move an always-on cell up to 1,000 um across and 500 um up or down, since the
+global placer can leave it deep inside the fence.
 
 The stage reports utilization from ``scripts/utilization.py``, the worst setup
 slack of each clock at the slow corner on the placement's parasitic estimate,
 and a picture of the layout, ``reports/3_place.png``, drawn by
 ``scripts/layout_png.py`` from the placed DEF. It saves a database after
-global placement, after stitching and at its end.
+global placement, after stitching and at its end. At the frozen outline, with
+the tables in one stack (commit 41418cd), the worst setup slack after
+placement was -0.012 ns on ``clk_core`` and 1.022 ns on ``clk_ahb`` at the
+slow corner; with the tables in facing pairs (commit e807288) it is -0.011 ns
+and 0.772 ns, and with lane 2's neighbour line also moved (commit 4882aab)
++0.008 ns and 0.348 ns; the picture above is that last run's.
