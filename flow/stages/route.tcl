@@ -9,12 +9,13 @@ set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
 
 # global route
 # an overflow stops the stage with the congestion report written, since the detailed router would
-# spend hours on it; 20 rounds of rerouting bound the time spent on an overflowing layout
+# spend hours on it; 50 rounds of rerouting bound the time spent on an overflowing layout (20 left two
+# tracks of overflow at the mouth of an init-table channel after the clock tree)
 source flow/$block/route.tcl
 pin_access
 set congestion $reports/${stage_name}_congestion.rpt
 file delete -force $congestion
-global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
 lassign [congestion_overflow $congestion] edges overflow
 if {$overflow > 0} {
   write_db $build/${stage_name}_overflow.odb
