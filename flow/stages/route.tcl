@@ -27,7 +27,9 @@ report_stage ${stage_name}_global
 # electrical and timing repair on global-route parasitics
 set placed [placement_snapshot]
 repair_design
-repair_timing -setup -verbose
+# the setup repair is bounded: on the frozen outline it held one path of lane 1's context selector
+# at -0.975 ns for 600 iterations (15 minutes) without gain, and what is left goes to the ECO stage
+repair_timing -setup -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 settle_region_cells
