@@ -320,8 +320,27 @@ def is_switched(instance, switched):
     return instance.name.startswith(switched + '/')
 
 
-def is_clamp_input(instance, pin, clamps):
-    return re.match(rf'{re.escape(clamps)}[./]', instance.name) is not None and pin == 'A'
+def is_clamp(instance, clamps):
+    return re.match(rf'{re.escape(clamps)}[./]', instance.name) is not None
+
+
+def driven_from(design, net, switched):
+    return any(instance is not None and is_switched(instance, switched)
+               for instance, _, _ in design.drivers.get(net, []))
+
+
+# A clamp is a two-input cell: the switched output on one input and the isolation enable on the other.
+# Timing repair may swap the two pins of such a cell, so the data input is found by its driver: the one
+# input driven from the switched instance while the other is not.
+def clamp_data_pin(design, instance, clamps, switched):
+    if not is_clamp(instance, clamps):
+        return None
+    cell = instance.cell
+    inputs = [name for name in instance.pins if cell.pins.get(name) == 'input']
+    if len(inputs) != 2:
+        return None
+    switched_inputs = [name for name in inputs if driven_from(design, design.root(instance.pins[name][0]), switched)]
+    return switched_inputs[0] if len(switched_inputs) == 1 else None
 
 
 def net_name(net):
@@ -330,7 +349,7 @@ def net_name(net):
 
 
 # scan chains are traced from each scan_out bit back to its scan_in bit
-def trace_chain(design, chain, clamps):
+def trace_chain(design, chain, clamps, switched):
     net = design.port_net('scan_out', chain)
     flops = []
     lockups = 0
@@ -359,8 +378,8 @@ def trace_chain(design, chain, clamps):
         elif cell.latch:
             lockups += 1
             net = design.root(instance.pins['D'][0])
-        elif is_clamp_input(instance, 'A', clamps) and 'A' in instance.pins:
-            net = design.root(instance.pins['A'][0])
+        elif clamp_data_pin(design, instance, clamps, switched) is not None:
+            net = design.root(instance.pins[clamp_data_pin(design, instance, clamps, switched)][0])
         else:
             inputs = [name for name in instance.pins if cell.pins[name] == 'input']
             if len(inputs) != 1 or cell.is_sequential():
@@ -397,7 +416,7 @@ def chains(design, arguments):
     errors = []
     traced = []
     for chain in range(count):
-        flops, lockups, inverted = trace_chain(design, chain, arguments.clamps)
+        flops, lockups, inverted = trace_chain(design, chain, arguments.clamps, arguments.switched)
         domains = {is_switched(flop, arguments.switched) for flop in flops}
         if len(domains) > 1:
             errors.append(f'chain {chain} crosses the domain boundary')
@@ -473,7 +492,7 @@ def isolation(design, arguments):
             if instance is None:
                 errors.append(f'{net_name(net)} drives port {pin}[{design.port_index(pin, bit)}] without a clamp')
                 continue
-            if not is_clamp_input(instance, pin, arguments.clamps):
+            if clamp_data_pin(design, instance, arguments.clamps, arguments.switched) != pin:
                 errors.append(f'{net_name(net)} drives {instance.cell.name} {instance.name} pin {pin}, '
                               'which is not a clamp input')
             forces.append(f"force {reference(instance.path)}.{pin} = 1'bx;")
