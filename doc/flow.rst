@@ -51,8 +51,10 @@ Stages
      - ``signoff/incana_ec.toml``
      - the whole chain to GDS, then every sign-off check
 
-A physical stage is run as ``openroad -exit -threads 4 flow/stages/STAGE.tcl``
-with the environment below. Its log goes to ``build/incana_ec/logs/`` and its
+A physical stage is run as ``openroad -exit -threads N flow/stages/STAGE.tcl``
+with the environment below, N pinned at four up to placement and at eight
+from the clock tree on (``THREADS`` and ``BACKEND_THREADS`` in the Makefile),
+since a stage repeats exactly only at the same count. Its log goes to ``build/incana_ec/logs/`` and its
 reports to ``build/incana_ec/reports/``.
 
 .. list-table::
@@ -74,7 +76,9 @@ reports to ``build/incana_ec/reports/``.
 A stage is redone only when the content of one of its inputs changes. For
 each stage, ``scripts/stamp.py`` writes a stamp file holding a hash of the
 previous result, the stage script, the flow library, the block's scripts, the
-constraints and the tool version. The stamp is rewritten only when the hash
+constraints and the tool version. The floorplan and placement stamps leave out
+``flow/lib/backend.tcl`` and the block's clock and routing files, which only
+the later stages read, so that a change there does not redo placement. The stamp is rewritten only when the hash
 changes, so ``make`` sees a newer stamp only then. A ``build/`` folder can
 therefore be reused across checkouts and edits that change nothing.
 
@@ -643,12 +647,19 @@ Routing
 Signals route on the layers and tracks of the setup, which match the cell
 grid (0.48 um across and 0.42 um up). The layers reach the pin access step
 and the detailed router through ``set_routing_layers``, since both refuse
-layer options of their own (DRT-0511). Global routing takes the setup's
-capacity reductions (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), which
-keep the crowded Metal2 pin layer free for the detailed router. The stage
-stops with the congestion report written when global routing overflows; the
-overflow is summed from the report's congested gcell edges, and no report
-means none. The globally routed and repaired database is saved as
+layer options of their own (DRT-0511). Placement keeps the setup's capacity
+reductions (Metal2 0.65, Metal3 0.5, Metal4 and Metal5 0.15), so that the
+placer spreads the cells; global routing takes its own from
+``flow/incana_ec/route.tcl`` (Metal1 0.8, Metal2 0.4, Metal3 0.3, Metal4 and
+Metal5 0.1), with which the placed design at the frozen outline used a fifth
+of the capacity and overflowed nowhere. Global routing reroutes for up to 50
+rounds. The stage stops with the congestion report written when more than 50
+tracks of overflow remain; the overflow is summed from the report's congested
+gcell edges, and no report means none. After the clock tree, one track on each
+of five gcell edges at the mouth of an init-table channel remained, which is
+left to the detailed router. The setup repair on global-route parasitics is
+bounded at 300 iterations: it once held one path at -0.975 ns for 600
+iterations without gain. The globally routed and repaired database is saved as
 ``5_route_global.odb`` before detailed routing.
 Antennas are repaired with ``sg13g2_antennanp`` diodes after global routing,
 the detailed router runs on the stage's threads, and at most two more rounds of
