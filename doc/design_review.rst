@@ -136,7 +136,10 @@ passed, and on which commit.
      - ``SYNQ_DEPTH`` 8; lanes 1 and 2's skid buffers and initialization
        datapaths moved into the switched region as whole units
      - synthesis report of r and the stitched chain lengths
-     - passed: r = 0.635, 3 + 5 chains (608d9e8)
+     - passed: r = 0.635, 3 + 5 chains (608d9e8); after the table-pin and
+       datapath input stages r = 0.660 gave a ratio of 1.1003, and moving the
+       init request's register into the lanes took it to r = 0.659, chains
+       1,008 to 917, ratio 1.099 (e474ab2)
    * - DR-17
      - lanes 1 and 2 switched off or in reset: a skid buffer that drives
        ``syn1_ready`` itself takes words that enter the lane ahead of the
