@@ -7,12 +7,13 @@ flat block, `incana_ec`, in IHP SG13G2 at 137 MHz, with 13 SRAM macros, a
 switched power domain for the two enhancement lanes, full scan and an L-shaped
 outline around the motion estimator's reference cache.
 
-![Placed layout](doc/floorplan.png)
+![Placed layout at the frozen outline](doc/floorplan.png)
 
-**Status: not signed off.** The RTL, model, testbench and constraints are in
-place and pass the RTL-level sign-off checks; the flow reaches placement with
-placed timing 0.49 ns short of its bound. The clock tree, routing and the
-layout sign-off checks are open (see below).
+**Status: not signed off.** The RTL, model, testbench and constraints pass
+the RTL-level sign-off checks, and the flow places the design at the outline
+of RTL freeze within its timing bound, with every floorplan and scan target
+met. The clock tree stage runs at the frozen outline. The first full pass
+(routing, GDS and the whole `signoff run`) has not finished: see Open.
 
 ## Targets and results
 
@@ -22,75 +23,80 @@ with the `--only` groups given.
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bin rate, slowest lane, workload run | at least 98% | 99.76% | `--only bench`, commit ed5f930 |
-| Bench runs on the RTL | all pass | 10 of 10 | `--only bench`, commit ed5f930 |
-| Bench runs on the synthesized netlist | all pass | 10 of 10, three random starts and all ones | `--only gatesim` on `1_synth.v` of commit af90e5d |
-| Line and branch coverage | 90% each | 98.2% and 98.0% | `--only coverage`, commit ed5f930 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | `--only mutants`, commit ed5f930 |
-| Cells (instances) | about 32,000 planned, 64,000 ceiling | 50,310 synthesized (40,629 without buffers and ties; 6,002 ties) | `make synth`, commit 4095daa |
-| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 939 to 887 flops, ratio 1.059 | `make place`, commit ed5f930 |
-| Placed setup slack, clk_core, slow corner | no worse than -0.365 ns (5%) | -0.855 ns (best -0.723 ns at 46c68c4) | `make place`, commit ed5f930 (open) |
-| Placed setup slack, clk_ahb | met | +0.894 ns | `make place`, commit ed5f930 |
-| Utilization over the L | 52% at RTL freeze | 57.5% on the pre-freeze outline | `make place`, commit ed5f930 (open) |
-| Floorplan and scan targets | all | 13 pass, 2 open (the two above) | `make check-targets`, commit ed5f930 |
-| SDC against the limits, in func, iso and shift | pass | sdc, constrained and exceptions pass | `make early` (`signoff run --early`), commit 5c196ca |
-| Static IR drop, VDD / VDD_EN / VSS | 1.6% each at the workload's power | estimate 0.44% / 0.47% / 0.65% at 119 mW | one-off `analyze_power_grid` on a placed database before the clock tree, `doc/floorplan.rst` (not sign-off) |
-| Setup and hold in func, iso and shift, both corners | met | not measured | no routed database yet |
-| DRC and LVS | clean | not run | no GDS yet |
-| Isolation run on the final netlist | no unknown into always-on logic, lane 0 bit-exact | passes on the synthesized netlist; on the placed netlist the simulation passes but three always-on buffers sit between `u_sw` and its clamps | `make iso-sim`, commit ea53d38 |
+| Bin rate, slowest lane, workload run | at least 98% | 99.76% | `--only bench`, commit e742a1b (CI) |
+| Bench runs on the RTL | all pass | 10 of 10 | `--only bench`, commit e742a1b (CI) |
+| Bench runs on netlists | all pass | 10 of 10 on the synthesized and the clock-tree netlists, three random starts and all ones | `--only gatesim -D stage=4_cts`, first full pass (RTL of e474ab2, flow of 3ec81db) |
+| Line and branch coverage | 90% each | 98.9% and 98.5% | `--only coverage`, commit 2b4246e |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | `--only mutants`, commit 2b4246e |
+| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties) | `make synth`, commit e474ab2 |
+| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; r = 3,023 / 4,588 = 0.659 | `make place`, commit e474ab2 |
+| Placed setup slack, clk_core, slow corner | no worse than -0.365 ns (5%) | +0.005 ns | `make place`, commit e474ab2 |
+| Placed setup slack, clk_ahb | met | +1.226 ns | `make place`, commit e474ab2 |
+| Utilization over the L | 52% at RTL freeze | netlist 51.8%, placed 52.2% (outline 2,413.44 x 2,010.96 um) | `make check-targets`, commit e742a1b (CI) |
+| Floorplan and scan targets | all | 15 of 15 pass | `make check-targets`, commit e742a1b (CI) |
+| SDC against the limits, in func, iso and shift | pass | sdc, constrained and exceptions pass | `make early` (`signoff run --early`), commit e742a1b (CI) |
+| Clock tree (flow's own report, slow corner) | fanout 8, region tree on VDD_EN | insertion 5.01 ns (always-on registers) and 4.81 ns (switched), skew 1.08 and 0.77 ns; setup -0.483 ns, hold +0.018 ns after the stage | `make cts`, commit 3ec81db |
+| Scan flush, isolation run, four-state reset run on a netlist | pass | pass on the clock-tree netlist (8 chains, 2,016 shift cycles; lane 0 bit-exact with 299 clamped inputs forced unknown; every control output known) | `make scan-flush iso-sim four-state`, commit 6c0afe6 |
+| Static IR drop, VDD / VDD_EN / VSS | 1.6% each at the workload's power | estimate 0.44% / 0.47% / 0.65% at 119 mW, old outline | one-off `analyze_power_grid` before the clock tree, `doc/floorplan.rst` (not sign-off) |
+| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; the flow's global-route estimate after repair is -0.78 ns setup (the `pwr_iso_en` synchroniser's bounded input path) | `make route` of the first full pass, commit d0dab4f (in progress) |
+| DRC and LVS | clean | not run | no GDS of the current RTL yet |
+| Netlist checks on the clock-tree database: size, equiv, rtl, structure, crossings, placement, macros, grid | pass | all pass | `signoff run --only ... -D stage=4_cts` on the clock-tree database of commit d0dab4f, configuration of 7aa7b3d |
 
 ## Closed and open
 
 Closed:
 
-- The specification (`doc/`), the review table with DR-01 to DR-16, the
+- The specification (`doc/`), the review table with DR-01 to DR-20, the
   Python model with its independent decoder, and the bench vectors. Every case
-  round-trips through the decoder (`python3 -m model.check`: 8 passed).
+  round-trips through the decoder (`python3 -m model.check`: 8 passed). The
+  enhancement-layer flags use the contexts and (m, n) values of H.264 Annex G
+  (Tables G-12 and G-13, clause G.9.3.3.2), checked by `tests/unit/annex_g`.
 - The whole RTL at full size: three lanes, the shared initialization engine,
   the AHB-Lite register file with four-phase crossings, power control, the
-  clamps and all 13 SRAMs.
-- The top-level testbench: ten runs pass on the RTL and on the synthesized
-  netlist; coverage and mutants meet their bars (`signoff run --only
-  lock,design,bench,coverage,mutants` passes at commit ed5f930).
-- Constraints for `func`, `iso` and `shift`; `signoff run --early` on the
-  placed database passes `sdc`, `constrained` and `exceptions` in all three
-  modes.
-- Synthesis, the L-shaped floorplan with the switched region as a fence on
-  VDD_EN, the grid with the 6 + 6 + 4 taps, scan stitching by location in a
-  3 + 5 split, timing-driven placement, and the CI flow (`bash .ci/run` passed
-  on a clean clone of commit 5c196ca in 28 minutes: 4 passed, 0 failed).
+  clamps and all 13 SRAMs. The init tables' pins come from flops without reset,
+  so that a core reset in mid-cycle leaves their contents alone (DR-19).
+- The top-level testbench (ten runs) and the unit benches; coverage and
+  mutants meet their bars and run in CI.
+- Constraints for `func`, `iso` and `shift`; `signoff run --early` passes
+  `sdc`, `constrained` and `exceptions` in all three modes.
+- Synthesis, the L-shaped floorplan at the outline of 52% of the measured
+  netlist (the init tables in facing pairs, lane 2's neighbour line against
+  the notch, so that global routing of the placed design has no overflow), the
+  grid with the 6 + 6 + 4 taps, scan stitching in a 3 + 5 split, timing-driven
+  placement within 5% of the period, and the clock tree stage.
+- CI (`bash .ci/run` = `make ci`): passed on a clean clone of commit e742a1b
+  (5 passed, 0 failed, 33 minutes).
 
 Open (each is on `signoff/pending` with its reason):
 
-- Placed timing on `clk_core` is -0.855 ns at commit ed5f930, outside 5% of
-  the period. Four RTL changes took it from -7.34 ns; the last path is lane 2's
-  slice byte counter, whose adder Yosys and ABC still build as one ripple
-  chain (`runs/04_placement_queue_ready.rst`).
-- The outline still comes from the plan's estimate of 650,000 um2 of cells;
-  the placed netlist has 856,885 um2, so utilization is 57.5%. RTL freeze has
-  not been declared, and the outline is derived again at freeze.
-- The clock tree, routing, GDS, hand-off views (LEF, Liberty, SPEF, SDC) and
-  every layout sign-off check. The stage scripts (`flow/stages/cts.tcl`,
-  `route.tcl`, `final.tcl`, `views.tcl`) are in the repository but have not
-  produced a routed database of the current RTL, and `make signoff` has not
-  been run.
-- The gate-level isolation run found three always-on repair buffers between
-  `u_sw` and its clamps on the placed netlist; the flow must keep such
-  buffers in the region. The stitching now ends every chain on a flop with a
-  reset (chains 0 and 1 ended on flops without one, so `scan_out[1:0]` was
-  unknown after reset); the four-state check has not been run on a netlist
-  since.
-- The residual_prediction_flag context follows the co-located base-layer
-  residual, as `doc/syntax.rst` states; a reference encoder derives it
-  differently (see that chapter), and the Annex G initialization values of
-  the enhancement flags are set to an equiprobable start.
+- Routing, the final stage, the GDS, the hand-off views and the whole
+  `signoff run`. Global routing at the frozen outline leaves 5 tracks of
+  overflow after the clock tree (one on each of five gcell edges at the mouth
+  of an init-table channel), which the stage leaves to the detailed router;
+  the first full pass was still in hold repair on global-route parasitics when
+  this was written (`runs/06_frozen_outline.rst`). Every check that needs the
+  routed layout stays on `signoff/pending`.
+- Timing after the clock tree is -0.483 ns on `clk_core` at the slow corner
+  (commit 3ec81db); on global-route parasitics the setup repair ends at
+  -0.78 ns, on the path from `pwr_iso_en` to its synchroniser, and hold repair
+  works on scan-shift paths of up to -0.45 ns. No ECO stage exists yet.
+- RTL freeze is not declared: it follows the first whole sign-off run and the
+  RTL changes that it calls for. The outline already comes from the measured
+  netlist (865,863 um2 with scan flops, RTL of c5ec42a): H = 2,010.96 um,
+  W = 2,413.44 um, a bounding box of 4,853,331 um2, core margins of 15.36 um
+  east and west and 15.12 um north and south.
 
-Known weaknesses: 6,002 of the synthesized instances are tie cells, one for
-each constant SRAM pin. Four mutants survive (a binarizer condition that no
-input sequence reaches, one clamp's enable that only a powered-down region
-shows, the AHB reset synchronizer's second stage, and a packer condition that
-the early `be_hold` never lets happen). The design is larger than the planned
-32,000 instances; nothing was cut to meet that estimate.
+Known weaknesses: 6,347 of the synthesized instances are tie cells, one for
+each constant SRAM pin or reset pin of a scan flop standing for a flop
+without reset. The clock tree is deep (about 5 ns at the slow corner, 1.8 ns
+of it delay buffers that balance gated against ungated branches), so the
+5% derate on its unshared part costs setup and hold margin. A slice count
+carries no slice number, so after a dropped count a driver that matches
+counts by order cannot tell which later slice a count belongs to (DR-20). No
+stream from an outside encoder of the scalable extension was available; the
+Annex G rules rest on the standard's figures typed into a test and the
+project's own decoder. The design is larger than the planned 32,000
+instances; nothing was cut to meet that estimate.
 
 ## Layout of the repository
 
@@ -126,9 +132,11 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command that CI runs: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
-| `make synth`, `make floorplan`, `make place` | one stage; each stage is redone only when the content of its inputs changes |
-| `make signoff` | every stage to GDS and the whole `signoff run` |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make unit`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make unit` | the model's round trips, the init image against Annex G's tables, and the front-end, back-end and shared-unit benches |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage; each stage is redone only when the content of its inputs changes (four threads to placement, eight after) |
+| `make views` | hand-off timing views, one session for each corner and power state |
+| `make signoff` | every stage to GDS, the target check on the final database, the whole `signoff run`, and the project's gate-level checks (scan flush, isolation run, four-state runs) |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
 
 `build/` may be a link to a folder elsewhere; `make` rebuilds everything in it
