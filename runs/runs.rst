@@ -89,3 +89,63 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - 880,917
      - :doc:`05_placement_init_word`
+   * - 08 clock tree and global route, old outline
+     - ed5f930 RTL, flow of abc37d6
+     - global route (overflow)
+     - -1.555
+     - -45.97
+     - +0.029
+     - 53,037
+     - \-
+     - \-
+     - :doc:`06_frozen_outline`
+   * - 09 placement at the frozen outline, tables stacked
+     - 41418cd
+     - placement
+     - -0.012
+     - \-
+     - -0.667
+     - 4,899 (placed design)
+     - \-
+     - 883,526
+     - :doc:`06_frozen_outline`
+   * - 10 tables in facing pairs
+     - e807288
+     - placement
+     - -0.011
+     - \-
+     - -0.676
+     - 958 (placed design)
+     - \-
+     - \-
+     - :doc:`06_frozen_outline`
+   * - 11 lane 2's neighbour line moved
+     - 4882aab
+     - placement
+     - +0.008
+     - \-
+     - \-
+     - 0 (placed design)
+     - \-
+     - \-
+     - :doc:`06_frozen_outline`
+   * - 12 clock tree, frozen outline
+     - f74e525 (RTL c5ec42a)
+     - clock tree
+     - -0.161
+     - -0.591
+     - +0.004
+     - \-
+     - \-
+     - \-
+     - :doc:`06_frozen_outline`
+   * - 13 first full pass
+     - e474ab2 to d0dab4f
+     - global route and repair (the record gives the state)
+     - -0.780 (global-route estimate)
+     - \-
+     - \-
+     - 5 after the tree
+     - \-
+     - 882,746 (placed)
+     - :doc:`07_first_full_pass`
