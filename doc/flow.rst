@@ -659,11 +659,14 @@ gcell edges, and no report means none. After the clock tree, one track on each
 of five gcell edges at the mouth of an init-table channel remained, which is
 left to the detailed router. The setup repair on global-route parasitics is
 bounded at 300 iterations: it once held one path at -0.975 ns for 600
-iterations without gain. The globally routed and repaired database is saved as
-``5_route_global.odb`` before detailed routing.
-Antennas are repaired with ``sg13g2_antennanp`` diodes after global routing,
-the detailed router runs on the stage's threads, and at most two more rounds of
-antenna repair follow it.
+iterations without gain. After the repairs on global-route parasitics the netlist is routed globally a
+second time, from scratch: the region fix-ups rename the repair's cells into
+``u_sw``, and the incremental global router, which finds cells by name, stopped
+on a renamed buffer (DRT-0297). The globally routed and repaired database is
+saved as ``5_route_global.odb`` before detailed routing. The detailed router
+runs on the stage's threads; antennas are then repaired with
+``sg13g2_antennanp`` diodes on the detailed routes, in at most two rounds, each
+followed by the detailed router again.
 
 Final stage
 ~~~~~~~~~~~

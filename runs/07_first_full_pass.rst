@@ -31,8 +31,18 @@ below, in a scratch checkout with eight threads from the clock tree on.
    * - hold repair on global-route parasitics (d0dab4f)
      - 811 failing endpoints at the start, most of them scan-shift paths
        into ``SCD`` pins of lane 0 between branches of the clock tree that
-       arrive up to 1.08 ns apart
+       arrive up to 1.08 ns apart; 880 iterations in 26 minutes left
+       -0.448 ns (TNS -0.918 ns) on ``u_lane0.u_binz.bin_rule[4]``
+       (RSZ-0064)
+   * - incremental global route after the repairs (d0dab4f)
+     - stopped: ``[ERROR DRT-0297] inst wire18226 not found in db``. The
+       region fix-ups had renamed 358 of the repair's cells into ``u_sw``
+       between the router's start and end of incremental mode, and the
+       router finds cells by name. Commit e30c382 routes the repaired netlist
+       globally afresh instead, and repairs antennas on the detailed routes
 
 Earlier, on the RTL of c5ec42a (commit f74e525), a trial ran the setup repair
 on global-route parasitics without a bound: it held lane 1's context-selector
 path at -0.975 ns for 600 iterations (15 minutes) and was stopped.
+
+The stage was started again from the clock-tree database with commit e30c382.

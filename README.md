@@ -38,7 +38,7 @@ with the `--only` groups given.
 | Clock tree (flow's own report, slow corner) | fanout 8, region tree on VDD_EN | insertion 5.01 ns (always-on registers) and 4.81 ns (switched), skew 1.08 and 0.77 ns; setup -0.483 ns, hold +0.018 ns after the stage | `make cts`, commit 3ec81db |
 | Scan flush, isolation run, four-state reset run on a netlist | pass | pass on the clock-tree netlist (8 chains, 2,016 shift cycles; lane 0 bit-exact with 299 clamped inputs forced unknown; every control output known) | `make scan-flush iso-sim four-state`, commit 6c0afe6 |
 | Static IR drop, VDD / VDD_EN / VSS | 1.6% each at the workload's power | estimate 0.44% / 0.47% / 0.65% at 119 mW, old outline | one-off `analyze_power_grid` before the clock tree, `doc/floorplan.rst` (not sign-off) |
-| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; the flow's global-route estimate after repair is -0.78 ns setup (the `pwr_iso_en` synchroniser's bounded input path) | `make route` of the first full pass, commit d0dab4f (in progress) |
+| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; the flow's global-route estimate after repair is -0.78 ns setup (the `pwr_iso_en` synchroniser's bounded input path) | `make route` of the first full pass, commit d0dab4f |
 | DRC and LVS | clean | not run | no GDS of the current RTL yet |
 | Netlist checks on the clock-tree database: size, equiv, rtl, structure, crossings, placement, macros, grid | pass | all pass | `signoff run --only ... -D stage=4_cts` on the clock-tree database of commit d0dab4f, configuration of 7aa7b3d |
 
@@ -72,10 +72,13 @@ Open (each is on `signoff/pending` with its reason):
 - Routing, the final stage, the GDS, the hand-off views and the whole
   `signoff run`. Global routing at the frozen outline leaves 5 tracks of
   overflow after the clock tree (one on each of five gcell edges at the mouth
-  of an init-table channel), which the stage leaves to the detailed router;
-  the first full pass was still in hold repair on global-route parasitics when
-  this was written (`runs/06_frozen_outline.rst`). Every check that needs the
-  routed layout stays on `signoff/pending`.
+  of an init-table channel), which the stage leaves to the detailed router.
+  The first full pass stopped after the repairs on global-route parasitics,
+  in the incremental global route, on a cell that the region fix-ups had
+  renamed (`runs/07_first_full_pass.rst`); the stage now routes the repaired
+  netlist globally afresh (commit e30c382), and that run had not reached the
+  detailed router when this was written. Every check that needs the routed
+  layout stays on `signoff/pending`.
 - Timing after the clock tree is -0.483 ns on `clk_core` at the slow corner
   (commit 3ec81db); on global-route parasitics the setup repair ends at
   -0.78 ns, on the path from `pwr_iso_en` to its synchroniser, and hold repair
