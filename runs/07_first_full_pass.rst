@@ -46,3 +46,53 @@ on global-route parasitics without a bound: it held lane 1's context-selector
 path at -0.975 ns for 600 iterations (15 minutes) and was stopped.
 
 The stage was started again from the clock-tree database with commit e30c382.
+
+Placement
+---------
+
+The worst setup path after placement (slow corner, ideal clocks, placement
+parasitics), from ``reports/3_place.rpt``::
+
+    Startpoint: u_sw/u_lane1.u_ctx.ctx_index[9]$_DFF_PN0_
+    Endpoint: u_sw/u_lane1.u_sel.sel_row[33]$_DFF_PN0_
+    0.460    0.460 v u_sw/u_lane1.u_ctx.ctx_index[9]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    ...
+    0.353    6.602 ^ u_sw/u_lane1.g6569/Y (sg13g2_o21ai_1)
+    6.607   data arrival time
+   -0.470    6.611   library setup time
+    0.005   slack (MET)
+
+The forwarding compare of the select stage (the context index against the
+ones in flight, DR-12) takes the first 1.4 ns, and its result fans out to the
+row multiplexer. The worst ``clk_ahb`` path starts at ``hsel`` with its 5.0 ns
+input budget and ends at ``hrdata`` with +1.226 ns.
+
+Cells and flops by unit and domain, from ``reports/cells.txt`` of the
+synthesis (``scripts/cell_report.py``)::
+
+    unit     instances   logic  flops  gates  buffers  ties macros   area_um2
+    lane0        13505   12484   2207     49     1018     0      3     199973
+    lane1        13529   12499   2210     49     1027     0      3     199846
+    lane2        13503   12498   2210     49     1002     0      3     200674
+    init          2361    2133    525     12      224     0      4      39911
+    regs          1180    1109    280      5       71     0      0      20919
+    pwr             25      25      9      1        0     0      0        597
+    iso            303     303      0      0        0     0      0       2749
+    skid           302     290    166      4       12     0      0       9997
+    other         6685      16      4      0      322  6347      0        308
+    
+    AO           20438   16060   3023     67     1350  3021      7     264287
+    EN           30955   25297   4588    102     2326  3326      6     410689
+    total        51393   41357   7611    169     3676  6347     13     674975
+    
+    flops AO 3023, EN 4588, r = AO/EN = 0.659
+    split        r window  longest/shortest
+    1+7       0.13-0.16               4.615 
+    2+6       0.30-0.37               1.979 
+    3+5       0.55-0.66               1.099 fits
+    4+4       0.91-1.10               1.519 
+    5+3       1.52-1.83               2.533 
+    6+2       2.73-3.30               4.561 
+    7+1       6.36-7.70              10.645 
+    the RTL has 3+5 chains
+    chain split: 3+5 fits
