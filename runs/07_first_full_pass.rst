@@ -62,9 +62,10 @@ parasitics), from ``reports/3_place.rpt``::
    -0.470    6.611   library setup time
     0.005   slack (MET)
 
-The forwarding compare of the select stage (the context index against the
-ones in flight, DR-12) takes the first 1.4 ns, and its result fans out to the
-row multiplexer. The worst ``clk_ahb`` path starts at ``hsel`` with its 5.0 ns
+The path runs from the context store's index register through a wide
+compare (nor4, nand3, nor2: 1.4 ns) whose result fans out through six buffers
+to the select stage's row multiplexer; the logic was not traced further than
+the cell names. The worst ``clk_ahb`` path starts at ``hsel`` with its 5.0 ns
 input budget and ends at ``hrdata`` with +1.226 ns.
 
 Cells and flops by unit and domain, from ``reports/cells.txt`` of the
