@@ -54,7 +54,9 @@ Closed:
 - The whole RTL at full size: three lanes, the shared initialization engine,
   the AHB-Lite register file with four-phase crossings, power control, the
   clamps and all 13 SRAMs. The init tables' pins come from flops without reset,
-  so that a core reset in mid-cycle leaves their contents alone (DR-19).
+  so that they change only at clock edges when a core reset arrives in
+  mid-cycle (DR-19; checked in RTL simulation, where the macro's response to a
+  disturbed cycle is not modelled).
 - The top-level testbench (ten runs) and the unit benches; coverage and
   mutants meet their bars and run in CI.
 - Constraints for `func`, `iso` and `shift`; `signoff run --early` passes
