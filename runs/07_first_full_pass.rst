@@ -97,3 +97,27 @@ synthesis (``scripts/cell_report.py``)::
     7+1       6.36-7.70              10.645 
     the RTL has 3+5 chains
     chain split: 3+5 fits
+
+Clock tree
+----------
+
+Insertion delay and skew by clock, domain and kind of sink, from the flow's
+own report (``report_clock_tree`` in ``flow/lib/backend.tcl``, written to
+``reports/4_cts_clock_tree.rpt``)::
+
+    clock      domain sinks corner  count     min_ns    mean_ns     max_ns    skew_ns
+    clk_ahb    ao     reg   fast      227      0.818      0.857      1.012      0.193
+    clk_ahb    ao     reg   slow      227      1.808      1.910      2.094      0.286
+    clk_core   ao     reg   fast     2796      1.994      2.243      2.613      0.618
+    clk_core   ao     reg   slow     2796      4.624      5.007      5.708      1.084
+    clk_core   ao     sram  fast        9      1.784      2.129      2.219      0.435
+    clk_core   ao     sram  slow        9      3.675      4.678      4.948      1.273
+    clk_core   en     reg   fast     4588      2.058      2.213      2.407      0.348
+    clk_core   en     reg   slow     4588      4.430      4.808      5.194      0.765
+    clk_core   en     sram  fast       10      1.789      2.120      2.246      0.457
+    clk_core   en     sram  slow       10      3.813      4.597      4.855      1.042
+
+The stage's own checks of the switched region, from its log::
+
+    [INFO FLW-0042] VDD_EN feeds 34071 instances: 34071 of the 34071 in u_sw and 0 fill, decap or antenna cells
+    [INFO FLW-0048] every switched output reaches always-on logic through a clamp
