@@ -117,6 +117,14 @@ own report (``report_clock_tree`` in ``flow/lib/backend.tcl``, written to
     clk_core   en     sram  fast       10      1.789      2.120      2.246      0.457
     clk_core   en     sram  slow       10      3.813      4.597      4.855      1.042
 
+The layout after the clock tree stage (``scripts/layout_png.py`` on a DEF
+written from ``4_cts.odb``; SRAMs blue, the switched region framed, supply
+taps yellow). The switched region is the crowded part, while the upper
+block east of the tables is mostly empty:
+
+.. image:: 07_clock_tree.png
+   :width: 100%
+
 The stage's own checks of the switched region, from its log::
 
     [INFO FLW-0042] VDD_EN feeds 34071 instances: 34071 of the 34071 in u_sw and 0 fill, decap or antenna cells
