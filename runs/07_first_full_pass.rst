@@ -46,6 +46,21 @@ on global-route parasitics without a bound: it held lane 1's context-selector
 path at -0.975 ns for 600 iterations (15 minutes) and was stopped.
 
 The stage was started again from the clock-tree database with commit e30c382.
+The first global route and the repairs repeated the figures above exactly
+(eight threads). The repairs' hold stage ended at -0.448 ns again (RSZ-0064),
+the region fix-ups renamed 358 cells into ``u_sw``, and the legalizer placed
+1,544 new, resized or moved cells around 58,498 locked ones: 898 moved, up to
+885.7 um, and the placement's wirelength grew by 18%. The second global route
+left 3 tracks of overflow (8 min 35 s), but on its parasitics the worst setup
+slack is -15.422 ns, on lane 1's context selector
+(``u_binz.bin_word_aux[2]`` to ``u_ctxsel.bin_ctx[2]``), where cells of about
+1 ns each show nets stretched by that legalization. The switched region, 64%
+full after placement and fuller after the tree, has no room near the repairs'
+new cells. The detailed router had just started when this record was written,
+and the session's end stops it. Next: repair hold with margin at the clock
+tree stage only, and legalize the repairs with their neighbours free to move
+a short distance instead of around locked cells; judge the result at global
+route before starting the detailed router again.
 
 Placement
 ---------

@@ -141,8 +141,8 @@ columns stay empty until routing. Each run has its own record in this folder.
      - :doc:`06_frozen_outline`
    * - 13 first full pass
      - e474ab2 to d0dab4f
-     - global route and repair (the record gives the state)
-     - -0.780 (global-route estimate)
+     - global route after repair (detailed route stopped by the session's end)
+     - -15.422 (after repair and a second global route)
      - \-
      - \-
      - 5 after the tree

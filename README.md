@@ -78,9 +78,11 @@ Open (each is on `signoff/pending` with its reason):
   The first full pass stopped after the repairs on global-route parasitics,
   in the incremental global route, on a cell that the region fix-ups had
   renamed (`runs/07_first_full_pass.rst`); the stage now routes the repaired
-  netlist globally afresh (commit e30c382), and that run had not reached the
-  detailed router when this was written. Every check that needs the routed
-  layout stays on `signoff/pending`.
+  netlist globally afresh (commit e30c382). In that run the legalization of
+  the repairs' cells moved 898 cells up to 886 um in the crowded switched
+  region, and the second global route showed -15.4 ns of setup slack, so the
+  repairs at global route must change before the detailed route is worth its
+  time. Every check that needs the routed layout stays on `signoff/pending`.
 - Timing after the clock tree is -0.483 ns on `clk_core` at the slow corner
   (commit 3ec81db); on global-route parasitics the setup repair ends at
   -0.78 ns, on the path from `pwr_iso_en` to its synchroniser, and hold repair
