@@ -38,7 +38,7 @@ with the `--only` groups given.
 | Clock tree (flow's own report, slow corner) | fanout 8, region tree on VDD_EN | insertion 5.01 ns (always-on registers) and 4.81 ns (switched), skew 1.08 and 0.77 ns; setup -0.483 ns, hold +0.018 ns after the stage | `make cts`, commit 3ec81db |
 | Scan flush, isolation run, four-state reset run on a netlist | pass | pass on the clock-tree netlist (8 chains, 2,016 shift cycles; lane 0 bit-exact with 299 clamped inputs forced unknown; every control output known) | `make scan-flush iso-sim four-state`, commit 6c0afe6 |
 | Static IR drop, VDD / VDD_EN / VSS | 1.6% each at the workload's power | estimate 0.44% / 0.47% / 0.65% at 119 mW, old outline | one-off `analyze_power_grid` before the clock tree, `doc/floorplan.rst` (not sign-off) |
-| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; the flow's global-route estimate after repair is -0.78 ns setup (the `pwr_iso_en` synchroniser's bounded input path) | `make route` of the first full pass, commit d0dab4f |
+| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; on global-route parasitics the repair ends at -0.78 ns setup and -0.448 ns hold, and after its cells are legalized a second global route shows -15.4 ns setup | `make route` of the first full pass, commits d0dab4f and e30c382 |
 | DRC and LVS | clean | not run | no GDS of the current RTL yet |
 | Netlist checks on the clock-tree database: size, equiv, rtl, structure, crossings, placement, macros, grid | pass | all pass | `signoff run --only ... -D stage=4_cts` on the clock-tree database of commit d0dab4f, configuration of 7aa7b3d |
 
