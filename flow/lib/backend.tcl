@@ -213,20 +213,47 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
-proc legalize_changed_cells {snapshot} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
+proc legalize_changed_cells {snapshot {window 0}} {
+  set block [ord::get_db_block]
+  set unchanged {}
+  set changed_bins {}
+  set bin [expr {max(1, int($window * [$block getDbUnitsPerMicron]))}]
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $snapshot $name]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $snapshot $name]
         && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      if {[$inst getGroup] ne "NULL"} {
-        [$inst getGroup] removeInst $inst
+      lappend unchanged $inst
+    } elseif {$window > 0} {
+      lassign [$inst getLocation] x y
+      set column [expr {$x / $bin}]
+      set row [expr {$y / $bin}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          dict set changed_bins [expr {$column + $dx}],[expr {$row + $dy}] 1
+        }
       }
-      lappend locked $inst
     }
   }
-  utl::info FLW 85 "legalizing [expr {[llength [[ord::get_db_block] getInsts]] - [llength $locked]}] new, resized or moved cells around [llength $locked] locked ones"
+  # with a window, unchanged cells within one to two windows of a changed one stay free, so that the
+  # legalizer can make room by shifting neighbours a little instead of sending a new cell far away
+  set locked {}
+  foreach inst $unchanged {
+    if {$window > 0} {
+      lassign [$inst getLocation] x y
+      if {[dict exists $changed_bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
+        continue
+      }
+    }
+    $inst setPlacementStatus LOCKED
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    lappend locked $inst
+  }
+  utl::info FLW 85 "legalizing [expr {[llength [$block getInsts]] - [llength $locked]}] new, resized, moved or neighbouring cells around [llength $locked] locked ones"
   detailed_placement -max_displacement {1000 500}
   release_cells $locked
   join_switched_group
