@@ -3,8 +3,17 @@
 # of their own, and are hung on the register tree after it
 set macro_clocks [detach_macro_clocks]
 
-# switched clock gate
+# clock port buffers
+buffer_clock_ports sg13g2_buf_8
+
+# lockup latches beside the flops whose clock they take
+place_lockup_latches
+
+# clock gates at the centre of their registers, the region's own gate on the always-on row nearest
+# them; each gate's buffer then stands beside it, for the region's gate on the region's nearest row
+place_clock_gates_at_sinks
 set region_gates [place_region_clock_gates]
+buffer_clock_gates sg13g2_buf_8
 
 # clock tree
 # the kit's Liberty limits every pin to a fanout of 8, clock nets too, so a leaf cluster holds 8 sinks.

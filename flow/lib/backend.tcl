@@ -11,6 +11,15 @@ proc set_stage_threads {} {
 # extracted layout differ by a few tens of ps
 set hold_margin 0.05
 
+# the repairs' cells are legalized with their unchanged neighbours within this many um free to shift:
+# with every unchanged cell locked, the first full pass sent 898 of 1,544 new cells about 360 um on
+# average, out of the crowded band where hold repair had put them at global route, and setup at the
+# second global route fell from -0.78 to -15.4 ns
+set legalize_window 10.0
+
+# clock sink slew limit at the slow corner, about 130 ps at the typical corner where sign-off allows 150
+set clock_sink_slew_limit 0.200
+
 proc is_tree_cell_master {master} {
   return [regexp {^sg13g2_(buf|inv)_\d+$} [$master getName]]
 }
@@ -112,9 +121,85 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# clock gates at their sinks
+# the tree builder roots each gate's subtree at the centre of the gate's registers but leaves the gate
+# where placement put it, beside its enable logic; with the kit's one gate size (slgcp_1) driving
+# the wire to that root, 40 gates of the first full pass drove 280 to 1,100 um, up to 0.47 ns at the
+# slow corner, and every other branch was padded with delay buffers to match. Each gate moves to the
+# centre of its registers, so that the tree is built to it there and the long wire is the parent
+# tree's, with its buffers; the legalizer then settles it nearby
+# Each gate also drives a buffer beside it, and the tree is built below that buffer: even at the centre
+# of its registers a gate drives the wire to the root of its subtree, which the builder puts at the
+# centre of the registers' bounding box; u_regs.g9 of clk_ahb drove 0.096 pF there, with a 0.61 ns
+# slew at the slow corner
+proc buffer_clock_gates {master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    set prefix [expr {[is_switched $inst] ? "$::switched_instance/" : ""}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}clkbuf_gate_$added]
+    set output [odb::dbNet_create $block ${prefix}clk_gate_$added]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 94 "$added clock gates drive a $master beside them"
+}
+
+proc place_clock_gates_at_sinks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set distance 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] || [$inst isFixed]} {
+      continue
+    }
+    set sinks [clock_sinks [output_net $inst]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set box [$sink getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $sinks]
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {$x / $count}]
+    set new_y [expr {$y / $count}]
+    $inst setLocation $new_x $new_y
+    incr distance [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]
+    incr moved
+  }
+  utl::info FLW 91 "$moved clock gates moved to the centre of their registers, [format %.0f [expr {double($distance) / $dbu}]] um in all"
+}
+
 # the always-on gates that clock the region stand on the always-on row nearest the centre of their
-# sinks and are locked there while the tree is built, since the tree builder moves every clock gate to
-# the centre of its sinks, which would put these inside the region
+# sinks and are locked there while the tree is built, since that centre lies inside the region
 proc place_region_clock_gates {} {
   set block [ord::get_db_block]
   set outside_rows [lindex [region_rows] 1]
@@ -418,6 +503,137 @@ proc check_isolation {} {
     utl::error FLW 47 "[llength $crossings] always-on loads take a switched output without a clamp"
   }
   utl::info FLW 48 "every switched output reaches always-on logic through a clamp"
+}
+
+# lockup latches
+# the stitch puts each latch beside the first flop of the next segment, but the latch takes the clock
+# of the segment before it; the tree then reached scan_lockup_0_1 of clk_ahb over 0.21 pF of wire,
+# and with that latch's early and late arrivals far apart, sign-off's mean-arrival reference for the
+# AHB port budgets fell on it, 0.8 ns after the registers' mean. Each latch and its tie cell move to
+# the flop that drives the latch, where its clock is, and the long wire is the scan path's
+proc place_lockup_latches {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::lockup_latch} {
+      continue
+    }
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set location [[$driver getInst] getLocation]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set tie [net_driver [[$inst findITerm RESET_B] getNet]]
+    if {$tie ne ""} {
+      [$tie getInst] setLocation {*}$location
+      [$tie getInst] setPlacementStatus PLACED
+    }
+    incr moved
+  }
+  utl::info FLW 95 "$moved lockup latches moved to the flops that drive them"
+}
+
+# clock port buffers
+# each clock port drives one buffer on the nearest always-on row, and the tree is built below it.
+# Unbuffered, the port's modelled driver (the specification's sg13g2_buf_2) drove the wire to the
+# tree's root in the middle of the die: 1,040 um and 0.19 pF on clk, 490 um on hclk, 0.5 ns of
+# insertion at the slow corner before the first tree buffer
+proc buffer_clock_ports {master} {
+  set block [ord::get_db_block]
+  set outside_rows [lindex [region_rows] 1]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      utl::error FLW 87 "clock port $port has no placed pin"
+    }
+    set loads [$net getITerms]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_port_$port]
+    set root [odb::dbNet_create $block ${port}_root]
+    $root setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $root
+    $buffer setLocation $x $y
+    set distance [move_to_nearest_row $buffer $outside_rows]
+    utl::info FLW 88 "$port drives [$buffer getName] ($master) [format %.1f [expr {double($distance) / $dbu}]] um from its pin, which drives the [llength $loads] loads that the port drove"
+  }
+}
+
+# clock sink slew
+# the legalization after the tree moves registers away from their leaf buffers in the crowded bands,
+# and the lockup latches stand where their chains change clock, far from the tree of the clock that
+# they take; the sinks that see more than the limit get a buffer at the centre of each group of them
+# that lies within 60 um, and the buffer drives them
+proc repair_clock_sink_slew {limit master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {60 * $dbu}]
+  set far {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+  set added 0
+  set moved 0
+  dict for {name iterms} $far {
+    set net [$block findNet $name]
+    # far sinks within 60 um of a group's first sink share its buffer, which stands at their centre
+    set groups {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] first_x first_y members
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+          lset groups $i 2 [linsert $members end $iterm]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set x 0
+      set y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+      set count [llength $members]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_slew_$added]
+      set output [odb::dbNet_create $block clk_slew_$added]
+      $output setSigType CLOCK
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+      $buffer setPlacementStatus PLACED
+      incr added
+      incr moved $count
+    }
+  }
+  utl::info FLW 89 "[dict size $far] clock nets with sink slew over [format %.0f [expr {$limit * 1000}]] ps: $added buffers at their $moved far sinks"
+  return $added
 }
 
 # SRAM clock pins

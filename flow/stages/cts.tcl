@@ -23,6 +23,14 @@ set ::clock_tree_built 1
 load_constraints
 estimate_parasitics -placement
 
+# clock sink slew, against sign-off's 150 ps at the typical corner, read here at the slow corner
+set placed [placement_snapshot]
+if {[repair_clock_sink_slew $clock_sink_slew_limit sg13g2_buf_4]} {
+  settle_region_cells
+  legalize_changed_cells $placed $legalize_window
+  estimate_parasitics -placement
+}
+
 # electrical and timing repair at the slow and fast corners
 # the tree builder moves every clock gate to the centre of its sinks, and the legalizer moves logic
 # around the tree's buffers, so enable and data nets grow long enough to break slew limits
@@ -33,7 +41,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 
 # legal placement of the repair's cells
 settle_region_cells
-legalize_changed_cells $placed
+legalize_changed_cells $placed $legalize_window
 optimize_mirroring
 check_placement -verbose
 

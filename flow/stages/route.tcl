@@ -36,11 +36,6 @@ report_stage ${stage_name}_global
 # -0.975 ns for 600 iterations (15 minutes) without gain. The repaired netlist is then routed globally
 # afresh rather than incrementally: the region fix-ups rename the repair's cells into u_sw, and the
 # incremental router, which finds cells by name, then stopped (DRT-0297, "inst wire18226 not found")
-# The repairs' cells are legalized with their neighbours within a window free to shift: with every
-# unchanged cell locked, the first full pass sent 898 of 1,544 new cells about 360 um on average, out
-# of the crowded band where hold repair had put them, and setup at the second global route fell from
-# -0.78 to -15.4 ns
-set legalize_window 10.0
 set placed [placement_snapshot]
 repair_design
 repair_timing -setup -max_iterations 300 -verbose
