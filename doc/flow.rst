@@ -525,9 +525,8 @@ in ``flow/lib/backend.tcl``. Every stage after the tree reads the constraints
 with ``clock_tree_built`` set, so clocks are propagated and the port budgets
 count from the registers' mean clock arrival. These three stages set their
 thread count from ``FLOW_THREADS``, 4 when it is unset; ``make`` passes its
-``THREADS``. On the placement of the current RTL the clock tree stage runs
-to its database, and the routing stage stops at global routing, which
-overflows; no routed result of the current RTL exists yet.
+``THREADS``. The runs of each stage on the current RTL are recorded in
+``runs/``.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -535,8 +534,46 @@ Clock structure
 ``clk_core`` enters at ``clk`` and ``clk_ahb`` at ``hclk``, both on the north
 edge. ``clk_core`` feeds the always-on registers, the always-on clock gates
 and the region's own clock gate ``u_pwr.u_sw_gate``, which in turn feeds every
-register, clock gate and SRAM of ``u_sw``. The tree is built by
-``clock_tree_synthesis`` with the settings below.
+register, clock gate and SRAM of ``u_sw``. Before the tree is built, the
+stage prepares the clock nets (``flow/incana_ec/clock.tcl``, procedures in
+``flow/lib/backend.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it does
+     - Why
+   * - port buffers
+     - each clock port drives a ``buf_8`` on the always-on row nearest its
+       pin, which takes all the port's loads
+     - the port's stand-in driver (``sg13g2_buf_2``) drove the wire to the
+       tree's root in the middle of the die: 0.19 pF on ``clk``, 0.49 ns of
+       ``hclk``'s insertion at the slow corner before the first tree buffer
+   * - lockup latches
+     - each lockup latch and its tie cell move to the flop that drives the
+       latch, whose clock the latch takes
+     - the stitch puts a latch beside the next segment's first flop, up to
+       0.21 pF of clock wire from its own clock's tree; sign-off's
+       mean-arrival reference for the AHB ports then fell on such a latch,
+       0.8 ns after the registers' mean
+   * - clock gates
+     - every clock gate moves to the centre of its registers; the region's
+       own gate then goes to the always-on row nearest that centre and is
+       locked there while the tree is built; each gate then drives a
+       ``buf_8`` beside it, which takes the gate's loads
+     - the builder leaves a gate where placement put it and roots the gate's
+       subtree among its registers, and the kit's only gate size
+       (``slgcp_1``) drove up to 1,100 um to that root, 0.61 ns of slew at
+       the slow corner; every other branch was then padded with delay
+       buffers to match
+   * - SRAM clock pins
+     - taken off the clock nets, and hung on the tree after it (below)
+     - so that the builder gives the macros no tree of their own
+
+The tree is built by ``clock_tree_synthesis`` with the settings below; the
+builder skips each net that now drives one buffer (CTS-0041) and builds below
+the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -560,15 +597,14 @@ register, clock gate and SRAM of ``u_sw``. The tree is built by
      - the trunk crosses a die 2.3 mm wide
    * - clock nets
      - rebuffered by ``-repair_clock_nets``, no non-default rule
-     - the port's stand-in driver sees the wire to the root buffer; with a
-       rule on each of the 2,700 clock nets, global routing spent its time
-       taking the rules off again one net at a time
+     - long clock wires get buffers; with a rule on each of the 2,700 clock
+       nets, global routing spent its time taking the rules off again one net
+       at a time
 
-The tree builder moves every clock gate to the centre of its sinks. The
-region's clock gate is always on, so before the tree is built it is placed on
-the always-on row nearest the centre of its sinks, just above the region's top
-edge, and it stays locked there until the tree is done. Every buffer and
-inverter of the tree below that gate and below the clock gates of ``u_sw``
+The region's clock gate is always on, so it stands on the always-on row
+nearest the centre of its sinks, just above the region's top edge, and stays
+locked there until the tree is done. Every buffer and inverter of the tree
+below that gate, its own ``buf_8`` included, and below the clock gates of ``u_sw``
 takes the ``u_sw/`` prefix, is moved into the region when the builder left it
 outside, and joins the region's group, so the switched clock is buffered on
 ``VDD_EN`` only. Always-on clock gates that the builder moved over the region
@@ -582,6 +618,12 @@ buffer delay after that net, like the registers at its pins. An SRAM clocked a
 little early costs nothing here: its inputs have about 5 ns to spare, and the
 read path and the macros' hold time (0.85 to 1.03 ns at the slow corner) both
 gain.
+
+After the tree is legalized, every register clock pin whose slew at the slow
+corner exceeds 0.200 ns (about 130 ps at the typical corner, where sign-off
+allows 150 ps) is moved to a ``buf_4`` at the centre of each group of such
+pins within 60 um, which the pins' old net drives; legalization after the tree
+moves registers away from their leaf buffers in the crowded bands.
 
 ``report_clock_tree`` writes ``reports/STAGE_clock_tree.rpt`` after the tree,
 routing and the final stage: the latest clock arrival at every register and
@@ -620,12 +662,19 @@ The bands between the SRAM rows are crowded, the lane 1 front end most of all
 (90% of its row area after placement). After the tree, the tree's buffers
 keep the places that the builder chose, and the legalizer moves the logic
 around them, up to 1,000 um across and 500 um up or down as in placement.
-After each timing or antenna repair, only new, resized and moved cells are
-legalized. Every other cell is locked and leaves the region's group meanwhile,
-since the legalizer tries to place a locked group member all the same.
-Legalized without the locks, the repair's work was undone: the worst slack
-went from -0.65 ns after repair to -4.4 ns after legalization, which had moved
-cells up to 740 um.
+After each timing or antenna repair, only new, resized and moved cells and
+their unchanged neighbours are legalized: every unchanged cell outside the
+10 um bins around a changed one, and the bins next to those, is locked and
+leaves the region's group meanwhile, since the legalizer tries to place a
+locked group member all the same. Legalized without the locks, the repair's
+work was undone: the worst slack went from -0.65 ns after repair to -4.4 ns
+after legalization, which had moved cells up to 740 um. With every unchanged
+cell locked, the first full pass's repairs at global route were legalized by
+moving 898 cells about 360 um each, and setup at the second global route fell
+from -0.78 to -15.4 ns. The window does not cure a repair that piles hundreds
+of delay cells into a full band: on the first full pass's hold repair at
+global route (about 800 delay cells in lane 0), it moved 10,554 cells by
+235 um on average and doubled the wirelength (``runs/09_second_full_pass.rst``).
 
 Timing repair
 ~~~~~~~~~~~~~
@@ -638,7 +687,13 @@ of its sinks and the legalizer moves logic around the tree's buffers, which
 left enable nets of up to 1,000 um and a slew of 3.65 ns against the limit of
 2.51 ns on 40 nets. ``repair_timing`` then repairs setup and hold with the
 slow and fast Liberty (cells and SRAMs) loaded as two corners, hold with a
-margin of 0.05 ns. The same repairs run again on global-route parasitics in
+margin of 0.05 ns. A chain's scan input shares its net with the logic that
+the flop before it drives, and hold repair put its delay cells on that shared
+net, on setup paths too (a 0.73 ns delay cell on the worst path of the second
+full pass). Before hold repair, every scan input (``SCD``) that misses hold by
+less than the margin, on a net that also feeds other pins, is moved to a
+``buf_1`` beside its flop that drives it alone, so that hold repair delays
+that branch only. The same repairs run again on global-route parasitics in
 the routing stage.
 
 Routing

@@ -122,16 +122,15 @@ proc clock_sinks {net} {
 }
 
 # clock gates at their sinks
-# the tree builder roots each gate's subtree at the centre of the gate's registers but leaves the gate
-# where placement put it, beside its enable logic; with the kit's one gate size (slgcp_1) driving
-# the wire to that root, 40 gates of the first full pass drove 280 to 1,100 um, up to 0.47 ns at the
-# slow corner, and every other branch was padded with delay buffers to match. Each gate moves to the
-# centre of its registers, so that the tree is built to it there and the long wire is the parent
-# tree's, with its buffers; the legalizer then settles it nearby
+# the tree builder leaves each gate where placement put it, beside its enable logic, and roots the
+# gate's subtree among its registers; with the kit's one gate size (slgcp_1) driving the wire between,
+# gates drove up to 1,100 um (0.47 ns at the slow corner for u_regs.g8), and every other branch was
+# padded with delay buffers to match. Each gate moves to the centre of its registers, so that the tree
+# is built to it there and the long wire is the parent tree's, with its buffers; the legalizer then
+# settles it nearby
 # Each gate also drives a buffer beside it, and the tree is built below that buffer: even at the centre
-# of its registers a gate drives the wire to the root of its subtree, which the builder puts at the
-# centre of the registers' bounding box; u_regs.g9 of clk_ahb drove 0.096 pF there, with a 0.61 ns
-# slew at the slow corner
+# of its registers a gate drove a long wire to the root of its subtree (u_regs.g9 of clk_ahb: 0.096 pF,
+# with a 0.61 ns slew at the slow corner)
 proc buffer_clock_gates {master} {
   set block [ord::get_db_block]
   set added 0
@@ -532,6 +531,54 @@ proc place_lockup_latches {} {
     incr moved
   }
   utl::info FLW 95 "$moved lockup latches moved to the flops that drive them"
+}
+
+# scan inputs on their own branch
+# a chain's scan input shares its net with the logic that the flop before it drives, and hold repair
+# put its delay cells on that shared net: on global-route parasitics of the second full pass, a
+# 0.73 ns delay cell behind u_lane0.u_ofifo.write_ptr[4] sat on the worst setup path (-0.817 ns).
+# Before hold repair, each scan input that misses hold by less than the margin, on a net that also
+# feeds other pins, gets a buffer beside its flop that drives it alone, so that hold repair delays
+# that branch only
+proc isolate_scan_inputs {margin master} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach pin [all_registers -data_pins] {
+    if {![string match */SCD [get_full_name $pin]]} {
+      continue
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set others 0
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && [$load isInputSignal]} {
+        incr others
+      }
+    }
+    if {!$others} {
+      continue
+    }
+    set flop [$iterm getInst]
+    set prefix [expr {[is_switched $flop] ? "$::switched_instance/" : ""}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}scan_branch_$added]
+    set branch [odb::dbNet_create $block ${prefix}scan_branch_${added}_net]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 96 "$added scan inputs with hold slack under [format %.3f $margin] ns got a buffer of their own"
+  return $added
 }
 
 # clock port buffers

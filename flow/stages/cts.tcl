@@ -37,6 +37,10 @@ if {[repair_clock_sink_slew $clock_sink_slew_limit sg13g2_buf_4]} {
 set placed [placement_snapshot]
 repair_design
 repair_timing -setup -verbose
+if {[isolate_scan_inputs $hold_margin sg13g2_buf_1]} {
+  connect_supplies
+  estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # legal placement of the repair's cells

@@ -39,6 +39,9 @@ report_stage ${stage_name}_global
 set placed [placement_snapshot]
 repair_design
 repair_timing -setup -max_iterations 300 -verbose
+if {[isolate_scan_inputs $hold_margin sg13g2_buf_1]} {
+  connect_supplies
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
 settle_region_cells
 legalize_changed_cells $placed $legalize_window
