@@ -30,7 +30,7 @@ BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES),$(wildcard flow/lib/*.
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts route final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -56,15 +56,17 @@ endef
 $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,FLOW_FILES))
 $(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place,FLOW_FILES))
 $(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts,BACKEND_FILES))
-$(eval $(call stage,5_route,$(BUILD)/4_cts.odb,route,BACKEND_FILES))
+$(eval $(call stage,5_global_route,$(BUILD)/4_cts.odb,global_route,BACKEND_FILES))
+$(eval $(call stage,5_route,$(BUILD)/5_global_route.odb,route,BACKEND_FILES))
 $(eval $(call stage,6_final,$(BUILD)/5_route.odb,final,BACKEND_FILES))
 
-$(BUILD)/4_cts.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
+$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 

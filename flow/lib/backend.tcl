@@ -540,6 +540,7 @@ proc place_lockup_latches {} {
 # Before hold repair, each scan input that misses hold by less than the margin, on a net that also
 # feeds other pins, gets a buffer beside its flop that drives it alone, so that hold repair delays
 # that branch only
+set scan_branches 0
 proc isolate_scan_inputs {margin master} {
   set block [ord::get_db_block]
   set added 0
@@ -567,8 +568,14 @@ proc isolate_scan_inputs {margin master} {
     }
     set flop [$iterm getInst]
     set prefix [expr {[is_switched $flop] ? "$::switched_instance/" : ""}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}scan_branch_$added]
-    set branch [odb::dbNet_create $block ${prefix}scan_branch_${added}_net]
+    # the routing stage runs this again, so names continue after those of the clock tree stage
+    while {[$block findInst ${prefix}scan_branch_$::scan_branches] ne "NULL"
+           || [$block findNet ${prefix}scan_branch_${::scan_branches}_net] ne "NULL"} {
+      incr ::scan_branches
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}scan_branch_$::scan_branches]
+    set branch [odb::dbNet_create $block ${prefix}scan_branch_${::scan_branches}_net]
+    incr ::scan_branches
     $iterm disconnect
     $iterm connect $branch
     [$buffer findITerm A] connect $net

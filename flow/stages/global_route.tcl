@@ -1,0 +1,68 @@
+source flow/lib/flow.tcl
+source flow/lib/physical.tcl
+source flow/lib/backend.tcl
+set_stage_threads
+
+set ::clock_tree_built 1
+load_design
+set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
+
+# Global routing and the repairs on its parasitics; the detailed router runs in a stage of its own
+# (flow/stages/route.tcl), in a new session: the router's pin access, run here before global routing,
+# keeps the names of cells added later, and the region fix-ups rename the repairs' cells into u_sw, so
+# that in one session the detailed router stopped on the old names (DRT-1231, "Pin hold18362/X does not
+# have access point", in its second iteration)
+
+# global route, with its overflow report; a route that overflows by more than the limit stops the
+# stage with the congestion report written, since the detailed router would spend hours on it
+# A few tracks are left to the detailed router: after the clock tree, 50 rounds of rerouting still left
+# one track on each of five gcell edges at the mouth of an init-table channel, where the router's own
+# capacity of 20 to 24 tracks is one short
+source flow/$block/route.tcl
+pin_access
+set overflow_limit 50
+proc route_globally {name} {
+  global reports build stage_name overflow_limit
+  set congestion $reports/${stage_name}_${name}_congestion.rpt
+  file delete -force $congestion
+  global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+  lassign [congestion_overflow $congestion] edges overflow
+  utl::info FLW 93 "$name global route leaves $overflow tracks of overflow on $edges gcell edges (limit $overflow_limit)"
+  if {$overflow > $overflow_limit} {
+    write_db $build/${stage_name}_overflow.odb
+    utl::error FLW 90 "global routing overflows: $edges congested gcell edges with $overflow tracks of overflow in $congestion, which lists at most 10,000 edges of each direction; the router's final congestion report above gives the total"
+  }
+}
+route_globally first
+estimate_parasitics -global_routing
+report_stage ${stage_name}_first
+
+# electrical and timing repair on global-route parasitics
+# The setup repair is bounded: on the frozen outline it held one path of lane 1's context selector at
+# -0.975 ns for 600 iterations (15 minutes) without gain. The repaired netlist is then routed globally
+# afresh rather than incrementally: the region fix-ups rename the repair's cells into u_sw, and the
+# incremental router, which finds cells by name, then stopped (DRT-0297, "inst wire18226 not found")
+set placed [placement_snapshot]
+repair_design
+repair_timing -setup -max_iterations 300 -verbose
+if {[isolate_scan_inputs $hold_margin sg13g2_buf_1]} {
+  connect_supplies
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+settle_region_cells
+legalize_changed_cells $placed $legalize_window
+check_placement -verbose
+route_globally repaired
+
+# antennas
+# diodes go in on the global routes, here rather than after detailed routing: a diode over the region
+# takes its prefix and supply, and the renamed cell must reach the detailed router in a new session
+repair_antennas sg13g2_antennanp -ratio_margin 20
+settle_region_cells
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage ${stage_name}_repaired
+
+check_isolation
+save_design
