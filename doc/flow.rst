@@ -34,10 +34,14 @@ Stages
      - ``4_cts.odb``
      - ``flow/stages/cts.tcl``
      - clock tree, timing repair
+   * - ``make global-route``
+     - ``5_global_route.odb``
+     - ``flow/stages/global_route.tcl``
+     - global routing, repairs on its parasitics, antenna diodes
    * - ``make route``
      - ``5_route.odb``
      - ``flow/stages/route.tcl``
-     - global and detailed routing
+     - detailed routing
    * - ``make final``
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
@@ -517,13 +521,14 @@ unchanged.
 Clock tree and routing
 ----------------------
 
-The last three physical stages build the clock tree and repair timing
-(``flow/stages/cts.tcl``), route (``flow/stages/route.tcl``) and finish the
-layout (``flow/stages/final.tcl``). The block's clock settings are in
+The last four physical stages build the clock tree and repair timing
+(``flow/stages/cts.tcl``), route globally and repair again
+(``flow/stages/global_route.tcl``), route in detail (``flow/stages/route.tcl``)
+and finish the layout (``flow/stages/final.tcl``). The block's clock settings are in
 ``flow/incana_ec/clock.tcl``, and the procedures that these stages share are
 in ``flow/lib/backend.tcl``. Every stage after the tree reads the constraints
 with ``clock_tree_built`` set, so clocks are propagated and the port budgets
-count from the registers' mean clock arrival. These three stages set their
+count from the registers' mean clock arrival. These stages set their
 thread count from ``FLOW_THREADS``, 4 when it is unset; ``make`` passes its
 ``THREADS``. The runs of each stage on the current RTL are recorded in
 ``runs/``.
@@ -717,11 +722,19 @@ bounded at 300 iterations: it once held one path at -0.975 ns for 600
 iterations without gain. After the repairs on global-route parasitics the netlist is routed globally a
 second time, from scratch: the region fix-ups rename the repair's cells into
 ``u_sw``, and the incremental global router, which finds cells by name, stopped
-on a renamed buffer (DRT-0297). The globally routed and repaired database is
-saved as ``5_route_global.odb`` before detailed routing. The detailed router
-runs on the stage's threads; antennas are then repaired with
-``sg13g2_antennanp`` diodes on the detailed routes, in at most two rounds, each
-followed by the detailed router again.
+on a renamed buffer (DRT-0297). Antenna diodes (``sg13g2_antennanp``) are then
+placed on the global routes with a ratio margin of 20%, before the fix-ups,
+which give diodes over the region its prefix and supply. The globally routed
+and repaired database is ``5_global_route.odb``.
+
+The detailed router runs in a stage of its own, in a new session on that
+database: the router's pin access, run before global routing, keeps the names
+of cells added later, and in one session the router stopped on cells that the
+fix-ups had renamed (DRT-1231). It runs on the stage's threads; antenna
+violations that remain on the detailed routes are reported
+(``reports/5_route_antennas.rpt``) and judged by sign-off, with no repair
+round after detailed routing, since a diode added there would need the
+fix-ups and a new session again.
 
 Final stage
 ~~~~~~~~~~~
