@@ -45,9 +45,9 @@ report_stage ${stage_name}_first
 set placed [placement_snapshot]
 repair_design
 repair_timing -setup -max_iterations 300 -verbose
-if {[isolate_scan_inputs $hold_margin sg13g2_buf_1]} {
-  connect_supplies
-}
+# the scan inputs get their own buffers in the clock tree stage only: buffers added here by database
+# edits, on global-route parasitics, crashed the hold repair that followed (signal 11 in the global
+# router's addDirtyNet, from the detailed router's pin access update)
 repair_timing -hold -hold_margin $hold_margin -verbose
 settle_region_cells
 legalize_changed_cells $placed $legalize_window
