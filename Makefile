@@ -57,7 +57,16 @@ $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,FLOW_FILES))
 $(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place,FLOW_FILES))
 $(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts,BACKEND_FILES))
 $(eval $(call stage,5_global_route,$(BUILD)/4_cts.odb,global_route,BACKEND_FILES))
-$(eval $(call stage,5_route,$(BUILD)/5_global_route.odb,route,BACKEND_FILES))
+# ROUTE_END_ITER bounds the detailed router's iterations; empty, it runs until it is done
+ROUTE_END_ITER :=
+$(BUILD)/5_route.stamp: $(BUILD)/5_global_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_global_route.odb flow/stages/route.tcl $(BACKEND_FILES) --text "$(OPENROAD_VERSION)" \
+	  $(if $(ROUTE_END_ITER),--text "end iteration $(ROUTE_END_ITER)")
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW) FLOW_IN=$(BUILD)/5_global_route.odb FLOW_OUT=$@ FLOW_ROUTE_END_ITER=$(ROUTE_END_ITER) \
+	  $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/stages/route.tcl
 $(eval $(call stage,6_final,$(BUILD)/5_route.odb,final,BACKEND_FILES))
 
 $(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
