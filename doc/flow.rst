@@ -722,19 +722,21 @@ bounded at 300 iterations: it once held one path at -0.975 ns for 600
 iterations without gain. After the repairs on global-route parasitics the netlist is routed globally a
 second time, from scratch: the region fix-ups rename the repair's cells into
 ``u_sw``, and the incremental global router, which finds cells by name, stopped
-on a renamed buffer (DRT-0297). Antenna diodes (``sg13g2_antennanp``) are then
-placed on the global routes with a ratio margin of 20%, before the fix-ups,
-which give diodes over the region its prefix and supply. The globally routed
-and repaired database is ``5_global_route.odb``.
+on a renamed buffer (DRT-0297). The globally routed and repaired database is
+``5_global_route.odb``. No antenna diodes are placed yet: on the global routes
+of the third pass ``repair_antennas`` found 400 violations, and placing its
+``sg13g2_antennanp`` diodes stopped on two that the legalizer could not place
+(DPL-0036), most likely inside the region's fence, to which a new cell does
+not belong until the fix-ups.
 
 The detailed router runs in a stage of its own, in a new session on that
 database: the router's pin access, run before global routing, keeps the names
 of cells added later, and in one session the router stopped on cells that the
-fix-ups had renamed (DRT-1231). It runs on the stage's threads; antenna
-violations that remain on the detailed routes are reported
-(``reports/5_route_antennas.rpt``) and judged by sign-off, with no repair
-round after detailed routing, since a diode added there would need the
-fix-ups and a new session again.
+fix-ups had renamed (DRT-1231). It runs on the stage's threads, for at most
+``ROUTE_END_ITER`` iterations when that is set. Antenna violations on the
+detailed routes are reported (``reports/5_route_antennas.rpt``) and judged by
+sign-off; no repair round follows detailed routing, since a diode added there
+would need the fix-ups and a new session again.
 
 Final stage
 ~~~~~~~~~~~

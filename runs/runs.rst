@@ -149,3 +149,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - 882,746 (placed)
      - :doc:`07_first_full_pass`
+   * - 14 clock tree rework, five runs (C2 to C6)
+     - e474ab2 RTL, flow up to 281b7ac
+     - clock tree
+     - -0.769 (C6)
+     - \-
+     - +0.033 (C6)
+     - \-
+     - \-
+     - \-
+     - :doc:`08_clock_tree_rework`
+   * - 15 routing stage with the legalization window, old tree
+     - e474ab2 RTL, flow b7cf91d
+     - repairs on global-route parasitics (stopped after legalization)
+     - -0.780 (before legalization)
+     - \-
+     - -0.448
+     - 5
+     - \-
+     - \-
+     - :doc:`09_second_full_pass`

@@ -55,11 +55,10 @@ check_placement -verbose
 route_globally repaired
 
 # antennas
-# diodes go in on the global routes, here rather than after detailed routing: a diode over the region
-# takes its prefix and supply, and the renamed cell must reach the detailed router in a new session
-repair_antennas sg13g2_antennanp -ratio_margin 20
-settle_region_cells
-check_placement -verbose
+# no diodes yet: on the global routes of the third pass repair_antennas found 400 violations, and
+# placing its diodes stopped on two that the legalizer could not place (DPL-0036), most likely inside
+# the region's fence, which a new cell does not belong to until the fix-ups. After detailed routing a
+# diode would need the fix-ups and a new session again. Antennas stay open
 
 estimate_parasitics -global_routing
 report_stage ${stage_name}_repaired

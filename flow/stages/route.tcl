@@ -11,8 +11,8 @@ set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
 source flow/$block/route.tcl
 
 # detailed route
-# antenna diodes were placed on the global routes; what the detailed routes still break is reported
-# here and judged by sign-off
+# no antenna diodes are placed yet (see the global routing stage); what the detailed routes break is
+# reported here and judged by sign-off
 # FLOW_ROUTE_END_ITER, when set (make ROUTE_END_ITER=N), bounds the router's iterations: the second
 # full pass left 30,268, 9,012 and 7,964 violations after its first three iterations, about 15 minutes
 # each, and was routed with a bound of 3 to reach sign-off in one session

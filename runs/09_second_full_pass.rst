@@ -1,0 +1,79 @@
+Second full pass
+================
+
+The RTL of commit e474ab2, on the placement database of the first full pass,
+in scratch builds with eight threads from the clock tree on.
+
+Routing stage on the old clock tree (flow b7cf91d)
+--------------------------------------------------
+
+The routing stage with the legalization window (neighbours within 10 um of a
+changed cell free to move) was run on the first full pass's clock-tree
+database (flow 3ec81db). The first global route and the repairs repeated the
+first full pass exactly: 5 tracks of overflow, -3.030 ns and -0.668 ns before
+repair, setup repair ending at -0.780 ns, hold repair ending at -0.448 ns
+(RSZ-0064) after about 800 delay cells in lane 0. The legalizer then placed
+21,835 free cells around 38,207 locked ones and moved 10,554 of them by
+235 um on average, up to 767 um: the placement's wirelength grew from
+3.24 to 6.82 m (111%). The window does not help where hold repair has piled
+delay cells into a full band. The run was stopped there.
+
+Routing stage on the reworked clock tree (flow 281b7ac)
+-------------------------------------------------------
+
+The clock tree of run C6 (``runs/08_clock_tree_rework.rst``) through the
+routing stage of commit 281b7ac.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - first global route
+     - no overflow after 2 min 27 s (5 tracks and 8 min 26 s on the old
+       tree); WNS -1.960 ns, hold -0.291 ns on global-route parasitics
+   * - setup repair
+     - 616 failing endpoints; ends at its bound at -0.712 ns
+       (``u_lane0.u_pack.be_hold``), TNS -399.6 ns, 114 endpoints left
+   * - hold repair
+     - 473 failing endpoints, -0.302 ns; ends at -0.032 ns (RSZ-0064,
+       ``u_lane0.u_pack.held_byte[2]``), +0.3% area
+   * - legalization
+     - 16,680 free cells around 42,490 locked ones; 8,360 moved, up to
+       183.4 um; wirelength +1%
+   * - second global route
+     - no overflow; WNS -0.817 ns, TNS -40.1 ns, hold -0.131 ns. The worst
+       path runs from ``u_lane0.u_ofifo.write_ptr[4]`` through a 0.73 ns
+       hold delay cell (``hold18106``) that sits on the flop's shared output
+       net, which also feeds the next flop's scan input
+   * - detailed route in the same session
+     - the 0th iteration took 25 minutes and left 30,095 violations; the 1st
+       stopped at 20% with DRT-1231 on eight pins of delay cells
+       (``Pin hold18362/X does not have access point``). None of the eight
+       names exists in the saved database: the region fix-ups had renamed
+       those cells into ``u_sw``, and the router's pin access, run at the
+       start of the stage, kept the old names. Commit 98e5e04 splits the
+       stage in two
+
+Detailed routing in a session of its own (flow 98e5e04)
+-------------------------------------------------------
+
+The same globally routed database (``5_route_global.odb`` of the run above,
+copied to ``5_global_route.odb``) through the new detailed routing stage.
+The figures of this run are in the sections below.
+
+Third pass: scan-input buffers (flow 9f50c93, then 1fb92ec)
+-----------------------------------------------------------
+
+The clock tree stage with scan-input buffers, on the same placement: 472
+scan inputs got a buffer of their own, hold repair then found 1,583 failing
+endpoints and added 1,249 delay cells (1,370 without the buffers); WNS
+-0.793 ns, TNS -7.28 ns, hold +0.040 ns. Its first global route shows
+-1.994 ns and hold -0.582 ns (the reworked tree without the buffers: -1.960
+and -0.291 ns); setup repair ends at -0.635 ns (TNS -408.1 ns, 126
+endpoints). The stage of 98e5e04 then added 136 scan-input buffers on
+global-route parasitics, and the hold repair that followed crashed (signal 11
+in ``grt::GlobalRouter::addDirtyNet``, from the detailed router's pin access
+update); the first attempt, with 9f50c93, had stopped earlier on a duplicate
+buffer name (ODB-0440). Commit 1fb92ec keeps the step in the clock tree stage
+only.
