@@ -57,7 +57,8 @@ $(eval $(call stage,2_floorplan,$(BUILD)/1_synth.v,floorplan,FLOW_FILES))
 $(eval $(call stage,3_place,$(BUILD)/2_floorplan.odb,place,FLOW_FILES))
 $(eval $(call stage,4_cts,$(BUILD)/3_place.odb,cts,BACKEND_FILES))
 $(eval $(call stage,5_global_route,$(BUILD)/4_cts.odb,global_route,BACKEND_FILES))
-# ROUTE_END_ITER bounds the detailed router's iterations; empty, it runs until it is done
+# ROUTE_END_ITER=N makes iteration N (counted from 0) the detailed router's last; empty, it runs until
+# it is done
 ROUTE_END_ITER :=
 $(BUILD)/5_route.stamp: $(BUILD)/5_global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_global_route.odb flow/stages/route.tcl $(BACKEND_FILES) --text "$(OPENROAD_VERSION)" \

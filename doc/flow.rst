@@ -732,8 +732,8 @@ not belong until the fix-ups.
 The detailed router runs in a stage of its own, in a new session on that
 database: the router's pin access, run before global routing, keeps the names
 of cells added later, and in one session the router stopped on cells that the
-fix-ups had renamed (DRT-1231). It runs on the stage's threads, for at most
-``ROUTE_END_ITER`` iterations when that is set. Antenna violations on the
+fix-ups had renamed (DRT-1231). It runs on the stage's threads, and ends after its
+iteration ``ROUTE_END_ITER`` (counted from 0) when that is set. Antenna violations on the
 detailed routes are reported (``reports/5_route_antennas.rpt``) and judged by
 sign-off; no repair round follows detailed routing, since a diode added there
 would need the fix-ups and a new session again.

@@ -77,3 +77,11 @@ in ``grt::GlobalRouter::addDirtyNet``, from the detailed router's pin access
 update); the first attempt, with 9f50c93, had stopped earlier on a duplicate
 buffer name (ODB-0440). Commit 1fb92ec keeps the step in the clock tree stage
 only.
+
+With 1fb92ec the third pass's global routing stage ran to the end of its
+repairs: setup repair ended at -0.635 ns (TNS -408.1 ns), hold repair at
+-0.057 ns (RSZ-0064, 22 delay cells, +0.5% area in all), the legalizer moved
+cells up to 184.8 um (wirelength +1%) and the second global route had no
+overflow. ``repair_antennas`` on those routes found 400 violations, then 171,
+and stopped on two diodes that the legalizer could not place (DPL-0036).
+Commit db007db takes the antenna step out.

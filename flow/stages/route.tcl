@@ -13,14 +13,15 @@ source flow/$block/route.tcl
 # detailed route
 # no antenna diodes are placed yet (see the global routing stage); what the detailed routes break is
 # reported here and judged by sign-off
-# FLOW_ROUTE_END_ITER, when set (make ROUTE_END_ITER=N), bounds the router's iterations: the second
-# full pass left 30,268, 9,012 and 7,964 violations after its first three iterations, about 15 minutes
-# each, and was routed with a bound of 3 to reach sign-off in one session
+# FLOW_ROUTE_END_ITER, when set (make ROUTE_END_ITER=N), makes iteration N the router's last (the
+# router counts from 0, so N + 1 iterations run): the second full pass left 30,268, 9,012 and 7,964
+# violations after its first three iterations, about 15 minutes each, and was routed with N = 3 to
+# reach sign-off in one session
 set drc_report $reports/${stage_name}_drc.rpt
 set route_options {}
 if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
   lappend route_options -droute_end_iter $::env(FLOW_ROUTE_END_ITER)
-  utl::warn FLW 97 "detailed routing is bounded at $::env(FLOW_ROUTE_END_ITER) iterations"
+  utl::warn FLW 97 "detailed routing ends after iteration $::env(FLOW_ROUTE_END_ITER)"
 }
 detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
 check_antennas -report_file $reports/${stage_name}_antennas.rpt

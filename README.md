@@ -141,7 +141,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `bash .ci/run` | the test command that CI runs: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make unit`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make unit` | the model's round trips, the init image against Annex G's tables, and the front-end, back-end and shared-unit benches |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | one stage; each stage is redone only when the content of its inputs changes (four threads to placement, eight after) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make final` | one stage; each stage is redone only when the content of its inputs changes (four threads to placement, eight after); `make route ROUTE_END_ITER=3` ends the detailed router after its iteration 3 (four iterations), as in the run that made the figures above |
 | `make views` | hand-off timing views, one session for each corner and power state |
 | `make signoff` | every stage to GDS, the target check on the final database, the whole `signoff run`, and the project's gate-level checks (scan flush, isolation run, four-state runs) |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
