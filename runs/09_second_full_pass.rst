@@ -85,3 +85,40 @@ cells up to 184.8 um (wirelength +1%) and the second global route had no
 overflow. ``repair_antennas`` on those routes found 400 violations, then 171,
 and stopped on two diodes that the legalizer could not place (DPL-0036).
 Commit db007db takes the antenna step out.
+
+Second full pass: detailed route, final stage and sign-off
+----------------------------------------------------------
+
+The globally routed database of the run on the reworked clock tree (flow
+281b7ac) through the detailed routing stage of commit 4905f33 with
+``FLOW_ROUTE_END_ITER=3`` (the router counts from 0, so four iterations ran),
+then the final stage of 1fb92ec, then the whole ``signoff run`` with the
+configuration of 1fb92ec, all in the scratch checkout with eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - detailed route
+     - 30,268, 9,012, 7,964 and 99 violations after iterations 0 to 3
+       (25, 14, 15 and about 7 minutes); the 99: 51 metal spacing, 47 shorts,
+       1 cut short. 410 nets break an antenna rule (no diodes). On
+       global-route estimates of the routed design: WNS -0.796 ns, hold
+       -0.548 ns
+   * - final stage
+     - 126,622 fill cells; extraction with the kit's nominal rules, scaled
+       per corner; WNS -2.364 ns (``u_sw/u_lane1.u_synq.read_ptr[0]`` to
+       ``u_binz.magnitude[14]``), TNS -368.4 ns, hold -0.342 ns at the slow
+       corner; GDS streamed with no missing cell; 185,792 instances with fill
+   * - hand-off views
+     - all six sessions (func and iso at slow, typical and fast) ran
+   * - gate-level checks on ``6_final.v``
+     - scan flush passes (8 chains, 2,016 shift cycles, 97 s); the isolation
+       run passes (953 bytes of lane 0 bit-exact, 3,096 always-on sequential
+       cells and every output known); both four-state runs pass
+
+The layout picture (Metal2 to TopMetal2, from ``final.gds``, written by
+``scripts/gds_png.py``) is ``09_routed_layout.png``. The sign-off run's
+excerpt, written by ``scripts/signoff_summary.py`` from its
+``report.json``, is ``09_signoff.txt``.

@@ -169,3 +169,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - \-
      - :doc:`09_second_full_pass`
+   * - 16 second full pass, routed and signed off whole
+     - e474ab2 RTL; flow 281b7ac (tree, global route), 4905f33 (detailed route, ``ROUTE_END_ITER=3``), 1fb92ec (final)
+     - final (GDS), whole ``signoff run``
+     - -2.333 (extracted, func)
+     - -380 (func, sign-off)
+     - -0.342
+     - 0
+     - 99 router violations
+     - 980,602 (after the tree and repairs, before fill)
+     - :doc:`09_second_full_pass`
+   * - 17 third pass, scan-input buffers
+     - e474ab2 RTL, flow 9f50c93 to db007db
+     - global route repairs (antenna diodes stopped it)
+     - -0.635 (global-route estimate)
+     - -408.1
+     - -0.057
+     - 0
+     - \-
+     - \-
+     - :doc:`09_second_full_pass`
