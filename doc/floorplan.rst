@@ -393,6 +393,13 @@ sizing power.
      - 7.9 mV at 120 mW
      - 19.2 mV
 
+Sign-off's own static analysis of the routed block at the frozen outline
+(second full pass, ``runs/09_second_full_pass.rst``), with the peak workload's
+activity on the routed netlist, 55.3 mW in all, and the 6 + 6 + 4 taps as the
+only sources, gives 3.2 mV (0.27%) on VDD, 1.9 mV (0.16%) on VDD_EN and
+3.6 mV (0.30%) on VSS; the check passes. The estimate above is the one the
+grid was sized by.
+
 One cell and its neighbours are left out of the table: the switched region's
 clock gate ``u_pwr.u_sw_gate``, which before the clock tree is built drives
 all 4,434 flops of ``u_sw`` alone and so draws the whole clock net's current

@@ -7,40 +7,54 @@ flat block, `incana_ec`, in IHP SG13G2 at 137 MHz, with 13 SRAM macros, a
 switched power domain for the two enhancement lanes, full scan and an L-shaped
 outline around the motion estimator's reference cache.
 
-![Placed layout at the frozen outline](doc/floorplan.png)
+![Routed layout of the second full pass: Metal2 to TopMetal2](runs/09_routed_layout.png)
 
-**Status: not signed off.** The RTL, model, testbench and constraints pass
-the RTL-level sign-off checks, and the flow places the design at the outline
-of RTL freeze within its timing bound, with every floorplan and scan target
-met. The clock tree stage runs at the frozen outline. The first full pass
-(routing, GDS and the whole `signoff run`) has not finished: see Open.
+**Status: not signed off.** The first whole `signoff run` of the routed block
+(second full pass, `runs/09_second_full_pass.rst`) ended `SIGNOFF FAIL`: nine checks failed only because their old pending
+rows ("not routed yet") no longer had anything failing under them, and seven
+were open (routing, antenna, drc, lvs, slack, clocks, electrical). This
+commit removes the stale rows and lists the seven with their reasons; the
+next whole run has not been made with the new list. The RTL
+level, the netlist and the layout's structure pass; timing, electrical rules,
+clocks, routing, antennas, DRC and LVS shorts do not. Detailed routing was cut
+short at four iterations to reach sign-off within the session, and no repair
+has yet run on extracted parasitics. Every failing check is on
+`signoff/pending` with its reason. The RTL of commit e474ab2 is frozen (see
+RTL freeze).
 
 ## Targets and results
 
 Figures name the commit and the run that made them. Runs of the flow are
-described in `runs/`; sign-off runs are `signoff run signoff/incana_ec.toml`
-with the `--only` groups given.
+described in `runs/`; sign-off runs are `signoff run signoff/incana_ec.toml`,
+whole or with the `--only` groups given. "Second full pass" is the RTL of
+e474ab2 with the clock tree stage of 281b7ac, the global routing of 281b7ac,
+the detailed routing stage of 4905f33 run with `ROUTE_END_ITER=3` and the final
+stage of 1fb92ec, in a scratch build with eight threads (`runs/09`); its
+sign-off run used the configuration of 1fb92ec.
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Bin rate, slowest lane, workload run | at least 98% | 99.76% | `--only bench`, commit e742a1b (CI) |
-| Bench runs on the RTL | all pass | 10 of 10 | `--only bench`, commit e742a1b (CI) |
-| Bench runs on netlists | all pass | 10 of 10 on the synthesized and the clock-tree netlists, three random starts and all ones | `--only gatesim -D stage=4_cts`, first full pass (RTL of e474ab2, flow of 3ec81db) |
-| Line and branch coverage | 90% each | 98.9% and 98.5% | `--only coverage`, commit 2b4246e |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | `--only mutants`, commit 2b4246e |
-| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties) | `make synth`, commit e474ab2 |
-| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; r = 3,023 / 4,588 = 0.659 | `make place`, commit e474ab2 |
-| Placed setup slack, clk_core, slow corner | no worse than -0.365 ns (5%) | +0.005 ns | `make place`, commit e474ab2 |
-| Placed setup slack, clk_ahb | met | +1.226 ns | `make place`, commit e474ab2 |
+| Bench runs on the RTL | all pass | 10 of 10 | whole run, second full pass |
+| Bench runs on the routed netlist | all pass | pass (gatesim) | whole run, second full pass |
+| Line and branch coverage | 90% each | 98.9% and 98.5% | `--only coverage`, commit 2b4246e; passes in the whole run |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | `--only mutants`, commit 2b4246e; passes in the whole run |
+| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties); 59,157 placed cells in the routed block, fill not counted (sign-off's figure) | `make synth`, commit e474ab2; second full pass |
+| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed on the routed netlist (2,016 shift cycles) | `make place`, commit e474ab2; `make scan-flush` on the routed netlist |
 | Utilization over the L | 52% at RTL freeze | netlist 51.8%, placed 52.2% (outline 2,413.44 x 2,010.96 um) | `make check-targets`, commit e742a1b (CI) |
 | Floorplan and scan targets | all | 15 of 15 pass | `make check-targets`, commit e742a1b (CI) |
-| SDC against the limits, in func, iso and shift | pass | sdc, constrained and exceptions pass | `make early` (`signoff run --early`), commit e742a1b (CI) |
-| Clock tree (flow's own report, slow corner) | fanout 8, region tree on VDD_EN | insertion 5.01 ns (always-on registers) and 4.81 ns (switched), skew 1.08 and 0.77 ns; setup -0.483 ns, hold +0.018 ns after the stage | `make cts`, commit 3ec81db |
-| Scan flush, isolation run, four-state reset run on a netlist | pass | pass on the clock-tree netlist (8 chains, 2,016 shift cycles; lane 0 bit-exact with 299 clamped inputs forced unknown; every control output known) | `make scan-flush iso-sim four-state`, commit 6c0afe6 |
-| Static IR drop, VDD / VDD_EN / VSS | 1.6% each at the workload's power | estimate 0.44% / 0.47% / 0.65% at 119 mW, old outline | one-off `analyze_power_grid` before the clock tree, `doc/floorplan.rst` (not sign-off) |
-| Setup and hold in func, iso and shift, both corners | met | not measured by sign-off; on global-route parasitics the repair ends at -0.78 ns setup and -0.448 ns hold, and after its cells are legalized a second global route shows -15.4 ns setup | `make route` of the first full pass, commits d0dab4f and e30c382 |
-| DRC and LVS | clean | not run | no GDS of the current RTL yet |
-| Netlist checks on the clock-tree database: size, equiv, rtl, structure, crossings, placement, macros, grid | pass | all pass | `signoff run --only ... -D stage=4_cts` on the clock-tree database of commit d0dab4f, configuration of 7aa7b3d |
+| Setup, func, slow corner | met | -2.333 ns (612 of 16,224 endpoints, TNS -380 ns), `u_sw/u_lane1.u_synq.read_ptr[0]` to `u_binz.magnitude[14]`; recovery -0.689 ns on lane 2's reset fanout; 2 outputs -0.19 ns | whole run, second full pass |
+| Setup, iso, slow corner | met | -2.151 ns (108 of 6,532 endpoints), `u_init.lane_set[4]` to `u_init.pin_addr[30]` | whole run, second full pass |
+| Hold, func / iso, slow, typical, fast | met | -0.342 / -0.223 / -0.167 ns (func; iso alike), into `u_lane0.u_nbr.u_ram` address pins; 45 to 74 endpoints | whole run, second full pass |
+| Shift mode | met | hold -2.530 ns (170 endpoints) on paths between the `hclk` and `clk` trees; removal -0.310 ns on `rst_n` | whole run, second full pass |
+| Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean | 70 of 7,617 clock pins over 150 ps (worst 322 ps); port registers up to 1.27 ns from the mean at the slow corner (71 of 620) | whole run, second full pass |
+| Power, peak workload | no limit; feeds the IR check | 55.3 mW (internal 41.3, switching 14.0, leakage 0.015; clock 21.2, sequential 22.5, macros 6.8) over a 404 us workload | whole run, second full pass |
+| Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.27% / 0.16% / 0.30% (pass) | whole run, second full pass |
+| Routing (router's checker) | no marker | 99 violations (51 spacing, 47 shorts, 1 cut short), 18 shorts in the trace; detailed routing ended after four iterations | whole run, second full pass |
+| Antenna | no violation | 410 nets over the ratio (no diodes placed yet) | whole run, second full pass |
+| DRC | clean | 34 markers (M2.b 29, M2.a 2, M3.b 2, V2.a 1) at the router's violations; front-end, well and extra rules clean; density not checked | whole run, second full pass |
+| LVS | clean | 10 of 11 items pass; 12 shorts, from the router's shorts | whole run, second full pass |
+| Scan flush, isolation run, four-state reset runs on the routed netlist | pass | pass (8 chains, 2,016 shift cycles; lane 0 bit-exact, 3,096 always-on sequential cells and every output known; every control output known) | `make scan-flush iso-sim four-state` and `make four-state GATE_LEVEL=1`, second full pass |
 
 ## Closed and open
 
@@ -59,51 +73,76 @@ Closed:
   disturbed cycle is not modelled).
 - The top-level testbench (ten runs) and the unit benches; coverage and
   mutants meet their bars and run in CI.
-- Constraints for `func`, `iso` and `shift`; `signoff run --early` passes
-  `sdc`, `constrained` and `exceptions` in all three modes.
-- Synthesis, the L-shaped floorplan at the outline of 52% of the measured
-  netlist (the init tables in facing pairs, lane 2's neighbour line against
-  the notch, so that global routing of the placed design has no overflow), the
-  grid with the 6 + 6 + 4 taps, scan stitching in a 3 + 5 split, timing-driven
-  placement within 5% of the period, and the clock tree stage.
-- CI (`bash .ci/run` = `make ci`): passed on a clean clone of commit e742a1b
-  (5 passed, 0 failed, 33 minutes).
+- Constraints for `func`, `iso` and `shift`; `sdc`, `constrained` and
+  `exceptions` pass on the routed block.
+- The flow from RTL to GDS: synthesis, the L-shaped floorplan, the grid with
+  the 6 + 6 + 4 taps, scan stitching in a 3 + 5 split, timing-driven
+  placement, the clock tree with port and gate buffers (`runs/08`), global
+  routing without overflow, detailed routing, fill, extraction, the GDS and the
+  hand-off views (`make views`, six sessions).
+- In the whole run of the second full pass: design, size, bench, coverage,
+  mutants, equiv, rtl, structure, crossings, placement, macros, grid and goals
+  pass; gatesim, power, ir, corners, parasitics, sdc, constrained, exceptions
+  and record pass all their own items and failed only on their stale pending
+  rows, now removed. `lock` was not applicable in the scratch checkout and
+  passes in the main checkout (`--only lock`, commit e97a195). The run's figures
+  are in `runs/signoff.csv` and its excerpt in `runs/09_signoff.txt`.
+- CI (`bash .ci/run` = `make ci`): passed on a clean clone of commit 1fb92ec
+  (5 passed, 0 failed).
 
 Open (each is on `signoff/pending` with its reason):
 
-- Routing, the final stage, the GDS, the hand-off views and the whole
-  `signoff run`. Global routing at the frozen outline leaves 5 tracks of
-  overflow after the clock tree (one on each of five gcell edges at the mouth
-  of an init-table channel), which the stage leaves to the detailed router.
-  The first full pass stopped after the repairs on global-route parasitics,
-  in the incremental global route, on a cell that the region fix-ups had
-  renamed (`runs/07_first_full_pass.rst`); the stage now routes the repaired
-  netlist globally afresh (commit e30c382). In that run the legalization of
-  the repairs' cells moved 898 cells up to 886 um in the crowded switched
-  region, and the second global route showed -15.4 ns of setup slack, so the
-  repairs at global route must change before the detailed route is worth its
-  time. Every check that needs the routed layout stays on `signoff/pending`.
-- Timing after the clock tree is -0.483 ns on `clk_core` at the slow corner
-  (commit 3ec81db); on global-route parasitics the setup repair ends at
-  -0.78 ns, on the path from `pwr_iso_en` to its synchroniser, and hold repair
-  works on scan-shift paths of up to -0.45 ns. No ECO stage exists yet.
-- RTL freeze is not declared: it follows the first whole sign-off run and the
-  RTL changes that it calls for. The outline already comes from the measured
-  netlist (865,863 um2 with scan flops, RTL of c5ec42a): H = 2,010.96 um,
-  W = 2,413.44 um, a bounding box of 4,853,331 um2, core margins of 15.36 um
-  east and west and 15.12 um north and south.
+- Timing. On the extracted layout setup misses by up to 2.33 ns at
+  the slow corner: the global-route estimate that the repairs used
+  understates the extracted wires (-0.80 ns estimated before fill against
+  -2.36 ns extracted), and nets driven by `buf_1` fanout trees and port
+  buffers break the slew and capacitance limits. Hold misses by up to
+  0.342 ns into an SRAM address pin, and by up to 2.53 ns in shift mode on
+  paths between the `hclk` and `clk` trees, which are one clock in shift and
+  which the flow's functional repair never sees. No repair on extracted
+  parasitics (ECO stage) exists yet.
+- Clocks: 70 register clock pins over 150 ps at the typical corner, and port
+  registers up to 1.27 ns from the mean arrival at the slow corner (limit
+  0.5 ns).
+- Routing: detailed routing was ended after its fourth iteration (99
+  violations: 51 spacing, 47 shorts, 1 cut short), which also gives LVS its
+  12 shorts. Antenna diodes are not placed (410 nets).
+- The third pass (scan-input buffers in the clock tree stage, commit 1fb92ec
+  and later) has reached the end of its global routing repairs only; the
+  committed flow differs from the run above in that step and in the global
+  routing stage's antenna attempt, taken out again (`runs/09`).
+- DRC: 34 metal markers where the router left its violations; nothing else.
+- The whole run's verdict with the new pending list is not yet measured.
+
+## RTL freeze
+
+The RTL of commit e474ab2 is frozen. The whole sign-off run of the second full
+pass gave no reason for an RTL change: its failures lie in the layout's
+timing, clocks and routing, where the flow has steps left to take (repairs on
+extracted parasitics, hold repair in shift mode, a detailed route to its end),
+and none was traced to the RTL. The same paths met timing after placement
+(+0.005 ns). The measured areas at freeze (floorplan database of
+e474ab2, scan flops included): standard cells 865,369 um2, SRAM macros
+1,229,863 um2, 2,095,232 um2 in all. At 52% over the L's area (W = 1.2 H,
+notch W/3 x H/2, area H squared) that gives H = 2,007.3 um, W = 2,408.8 um, a
+bounding box of 4,835,147 um2. The outline in use was frozen from the netlist
+of c5ec42a (865,863 um2 of cells): H = 2,010.96 um, W = 2,413.44 um (rows and
+sites of the kit), a bounding box of 4,853,331 um2, core margins of 15.36 um
+east and west and 15.12 um north and south; at freeze the netlist fills 51.8%
+of it, which `make check-targets` accepts, so the outline stays. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Known weaknesses: 6,347 of the synthesized instances are tie cells, one for
 each constant SRAM pin or reset pin of a scan flop standing for a flop
-without reset. The clock tree is deep (about 5 ns at the slow corner, 1.8 ns
-of it delay buffers that balance gated against ungated branches), so the
-5% derate on its unshared part costs setup and hold margin. A slice count
-carries no slice number, so after a dropped count a driver that matches
-counts by order cannot tell which later slice a count belongs to (DR-20). No
-stream from an outside encoder of the scalable extension was available; the
-Annex G rules rest on the standard's figures typed into a test and the
-project's own decoder. The design is larger than the planned 32,000
-instances; nothing was cut to meet that estimate.
+without reset. The clock tree is deep (about 4.3 ns at the slow corner), so
+the 5% derate on its unshared part costs setup and hold margin. The flow's
+repairs run on estimated parasitics, which the extracted layout contradicts
+by over 1.5 ns on long nets. A slice count carries no slice number, so after a
+dropped count a driver that matches counts by order cannot tell which later
+slice a count belongs to (DR-20). No stream from an outside encoder of the
+scalable extension was available; the Annex G rules rest on the standard's
+figures typed into a test and the project's own decoder. The design is larger
+than the planned 32,000 instances; nothing was cut to meet that estimate.
 
 ## Layout of the repository
 
