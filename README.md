@@ -107,10 +107,11 @@ Open (each is on `signoff/pending` with its reason):
 - Routing: detailed routing was ended after its fourth iteration (99
   violations: 51 spacing, 47 shorts, 1 cut short), which also gives LVS its
   12 shorts. Antenna diodes are not placed (410 nets).
-- The third pass (scan-input buffers in the clock tree stage, commit 1fb92ec
-  and later) has reached the end of its global routing repairs only; the
-  committed flow differs from the run above in that step and in the global
-  routing stage's antenna attempt, taken out again (`runs/09`).
+- `make` from the committed files does not yet reproduce the figures above:
+  the clock tree stage now gives scan inputs that miss hold a buffer of their
+  own (commit 9f50c93), which the second full pass did not have. That third
+  pass has reached the end of its global routing repairs only (setup -0.635 ns
+  and hold -0.057 ns on global-route estimates, `runs/09`).
 - DRC: 34 metal markers where the router left its violations; nothing else.
 - The whole run's verdict with the new pending list is not yet measured.
 
