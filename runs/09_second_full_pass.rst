@@ -122,3 +122,12 @@ The layout picture (Metal2 to TopMetal2, from ``final.gds``, written by
 ``scripts/gds_png.py``) is ``09_routed_layout.png``. The sign-off run's
 excerpt, written by ``scripts/signoff_summary.py`` from its
 ``report.json``, is ``09_signoff.txt``.
+
+The whole run ended ``SIGNOFF FAIL``: gatesim, power, ir, corners,
+parasitics, sdc, constrained, exceptions and record passed all their own
+items and failed only because their old pending rows had nothing failing
+under them; routing, antenna, drc, lvs, slack, clocks and electrical were
+open. ``lock`` was not applicable in the scratch checkout (it passes in the
+main checkout). With the pending list of commit 7c2a63b, those nine checks
+were run again with ``--only`` on the same database: all nine pass, record
+against the figures that the whole run wrote with ``--record``.

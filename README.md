@@ -13,8 +13,9 @@ outline around the motion estimator's reference cache.
 (second full pass, `runs/09_second_full_pass.rst`) ended `SIGNOFF FAIL`: nine checks failed only because their old pending
 rows ("not routed yet") no longer had anything failing under them, and seven
 were open (routing, antenna, drc, lvs, slack, clocks, electrical). This
-commit removes the stale rows and lists the seven with their reasons; the
-next whole run has not been made with the new list. The RTL
+commit removes the stale rows and lists the seven with their reasons. With
+the new list, the nine checks were run again with `--only` on the same
+database and all pass; a whole run with it has not been made. The RTL
 level, the netlist and the layout's structure pass; timing, electrical rules,
 clocks, routing, antennas, DRC and LVS shorts do not. Detailed routing was cut
 short at four iterations to reach sign-off within the session, and no repair
@@ -87,8 +88,9 @@ Closed:
   rows, now removed. `lock` was not applicable in the scratch checkout and
   passes in the main checkout (`--only lock`, commit e97a195). The run's figures
   are in `runs/signoff.csv` and its excerpt in `runs/09_signoff.txt`.
-- CI (`bash .ci/run` = `make ci`): passed on a clean clone of commit 1fb92ec
-  (5 passed, 0 failed).
+- CI (`bash .ci/run` = `make ci`): passed on clean clones of commits 1fb92ec
+  and 0eab05e (5 passed, 0 failed each); later commits change only the
+  README, the run records, `runs/signoff.csv`, `doc/` and `signoff/pending`.
 
 Open (each is on `signoff/pending` with its reason):
 
@@ -113,7 +115,8 @@ Open (each is on `signoff/pending` with its reason):
   pass has reached the end of its global routing repairs only (setup -0.635 ns
   and hold -0.057 ns on global-route estimates, `runs/09`).
 - DRC: 34 metal markers where the router left its violations; nothing else.
-- The whole run's verdict with the new pending list is not yet measured.
+- A whole run with the new pending list has not been made (the nine checks
+  that failed on stale rows pass with `--only`).
 
 ## RTL freeze
 
