@@ -10,10 +10,11 @@ outline around the motion estimator's reference cache.
 ![Routed layout of the second full pass: Metal2 to TopMetal2](runs/09_routed_layout.png)
 
 **Status: not signed off.** The first whole `signoff run` of the routed block
-(second full pass, `runs/09_second_full_pass.rst`) ended `SIGNOFF FAIL`: nine checks failed only because their old pending
-rows ("not routed yet") no longer had anything failing under them, and seven
-were open (routing, antenna, drc, lvs, slack, clocks, electrical). This
-commit removes the stale rows and lists the seven with their reasons. With
+(second full pass, `runs/09_second_full_pass.rst`) ended `SIGNOFF FAIL`:
+nine checks failed only because their old pending rows ("not routed yet") no
+longer had anything failing under them, and seven were open (routing,
+antenna, drc, lvs, slack, clocks, electrical). Commit 7c2a63b removed the
+stale rows and lists the seven with their reasons. With
 the new list, the nine checks were run again with `--only` on the same
 database and all pass; a whole run with it has not been made. The RTL
 level, the netlist and the layout's structure pass; timing, electrical rules,
@@ -51,7 +52,7 @@ sign-off run used the configuration of 1fb92ec.
 | Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean | 70 of 7,617 clock pins over 150 ps (worst 322 ps); port registers up to 1.27 ns from the mean at the slow corner (71 of 620) | whole run, second full pass |
 | Power, peak workload | no limit; feeds the IR check | 55.3 mW (internal 41.3, switching 14.0, leakage 0.015; clock 21.2, sequential 22.5, macros 6.8) over a 404 us workload | whole run, second full pass |
 | Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.27% / 0.16% / 0.30% (pass) | whole run, second full pass |
-| Routing (router's checker) | no marker | 99 violations (51 spacing, 47 shorts, 1 cut short), 18 shorts in the trace; detailed routing ended after four iterations | whole run, second full pass |
+| Routing (router's checker) | no marker | 94 violations (Metal2 spacing 49, Metal2 shorts 34, Metal3 shorts 9, Metal3 spacing 1, Via2 cut short 1), 18 shorts in the trace; detailed routing ended after four iterations | whole run, second full pass |
 | Antenna | no violation | 410 nets over the ratio (no diodes placed yet) | whole run, second full pass |
 | DRC | clean | 34 markers (M2.b 29, M2.a 2, M3.b 2, V2.a 1) at the router's violations; front-end, well and extra rules clean; density not checked | whole run, second full pass |
 | LVS | clean | 10 of 11 items pass; 12 shorts, from the router's shorts | whole run, second full pass |
@@ -107,8 +108,8 @@ Open (each is on `signoff/pending` with its reason):
   registers up to 1.27 ns from the mean arrival at the slow corner (limit
   0.5 ns).
 - Routing: detailed routing was ended after its fourth iteration (99
-  violations: 51 spacing, 47 shorts, 1 cut short), which also gives LVS its
-  12 shorts. Antenna diodes are not placed (410 nets).
+  violations by the router's own count, 94 by sign-off's checker), whose
+  shorts also give LVS its 12 shorts. Antenna diodes are not placed (410 nets).
 - `make` from the committed files does not yet reproduce the figures above:
   the clock tree stage now gives scan inputs that miss hold a buffer of their
   own (commit 9f50c93), which the second full pass did not have. That third
@@ -124,8 +125,8 @@ The RTL of commit e474ab2 is frozen. The whole sign-off run of the second full
 pass gave no reason for an RTL change: its failures lie in the layout's
 timing, clocks and routing, where the flow has steps left to take (repairs on
 extracted parasitics, hold repair in shift mode, a detailed route to its end),
-and none was traced to the RTL. The same paths met timing after placement
-(+0.005 ns). The measured areas at freeze (floorplan database of
+and none was traced to the RTL. Every path met timing after placement, with
+ideal clocks (WNS +0.005 ns). The measured areas at freeze (floorplan database of
 e474ab2, scan flops included): standard cells 865,369 um2, SRAM macros
 1,229,863 um2, 2,095,232 um2 in all. At 52% over the L's area (W = 1.2 H,
 notch W/3 x H/2, area H squared) that gives H = 2,007.3 um, W = 2,408.8 um, a
