@@ -131,3 +131,33 @@ open. ``lock`` was not applicable in the scratch checkout (it passes in the
 main checkout). With the pending list of commit 7c2a63b, those nine checks
 were run again with ``--only`` on the same database: all nine pass, record
 against the figures that the whole run wrote with ``--record``.
+
+Clock tree and scan chains of the routed block
+----------------------------------------------
+
+``report_clock_tree`` of the final stage (extracted parasitics, latest
+arrival at each register and SRAM clock pin; insertion delay is the mean,
+skew the spread), from ``reports/6_final_clock_tree.rpt``:
+
+::
+
+   clock      domain sinks corner  count     min_ns    mean_ns     max_ns    skew_ns
+   clk_ahb    ao     reg   fast      227      0.678      0.722      0.761      0.083
+   clk_ahb    ao     reg   slow      227      1.599      1.712      1.796      0.198
+   clk_core   ao     reg   fast     2796      1.581      1.788      2.079      0.498
+   clk_core   ao     reg   slow     2796      3.700      4.240      4.880      1.180
+   clk_core   ao     sram  fast        9      1.527      1.760      1.920      0.393
+   clk_core   ao     sram  slow        9      3.506      4.157      4.527      1.020
+   clk_core   en     reg   fast     4588      1.496      1.662      2.124      0.628
+   clk_core   en     reg   slow     4588      3.627      4.016      5.218      1.590
+   clk_core   en     sram  fast       10      1.269      1.621      1.697      0.429
+   clk_core   en     sram  slow       10      3.121      3.916      4.094      0.973
+
+The skew at the slow corner (1.18 ns always-on, 1.59 ns switched) is about
+twice what the clock tree stage estimated (0.82 and 1.09 ns in run C6).
+
+The scan chains (``reports/scan_chains.rpt`` of placement, traced again in
+the routed netlist by ``make scan-flush``): 1,008, 1,008 and 1,007 flops in
+the always-on chains 0 to 2 (two lockup latches each), 918, 918, 917, 918 and
+917 in the switched chains 3 to 7; longest over shortest 1.099. All eight
+shift 2,016 cycles on the routed netlist.
