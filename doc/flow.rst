@@ -100,8 +100,10 @@ block's setup and the procedures below.
    * - ``load_design``
      - reads the slow and fast Liberty of cells and SRAMs as two corners, then
        the netlist with the LEFs or the previous database; sets don't-use
-       cells, layer RC from the platform's ``setRC.tcl``, the routing layers
-       and the flow's constraints
+       cells, layer RC from the platform's ``setRC.tcl`` (from the clock
+       tree on, calibrated to the extraction: see `Parasitic estimates`_),
+       the routing layers and the flow's constraints (from the clock tree on,
+       with the shift mode's scan clock: see `Timing repair`_)
    * - ``load_constraints``
      - reads the SDC files and stops the stage when a name in them matches
        nothing
@@ -681,6 +683,23 @@ of delay cells into a full band: on the first full pass's hold repair at
 global route (about 800 delay cells in lane 0), it moved 10,554 cells by
 235 um on average and doubled the wirelength (``runs/09_second_full_pass.rst``).
 
+Parasitic estimates
+~~~~~~~~~~~~~~~~~~~
+
+The repairs of the clock tree and global routing stages see parasitics
+estimated from placement (``set_wire_rc``) and from the global routes (layer
+RC). On the second full pass, setup was -0.82 ns on global-route parasitics
+and -2.36 ns extracted, on nets that weak gates drove 1.1 to 1.3 mm round the
+SRAMs with slews of 3.7 to 4.4 ns. A least-squares fit of the extracted wire
+capacitance of 14,603 routed signal nets on their routed length per layer
+gave 0.129, 0.145, 0.180, 0.162 and 0.187 fF/um on Metal1 to Metal5; the
+platform's estimates are close on Metal2 to Metal4 but 0.086 fF/um on Metal5,
+which carries the long nets over the SRAMs. From the clock tree on, the
+layer capacitances are the fitted ones, scaled by each corner's extraction
+factor (1.12 slow, 0.88 fast), and the placement estimate's capacitance per
+um is 1.2 times the platform's, the median shortfall over nets of more than
+50 fF (``flow/incana_ec/rc.tcl``). Resistances stay the platform's.
+
 Timing repair
 ~~~~~~~~~~~~~
 
@@ -690,7 +709,12 @@ are chosen from propagated latencies. ``repair_design`` first mends slew,
 capacitance and fanout: the tree builder moves every clock gate to the centre
 of its sinks and the legalizer moves logic around the tree's buffers, which
 left enable nets of up to 1,000 um and a slew of 3.65 ns against the limit of
-2.51 ns on 40 nets. ``repair_timing`` then repairs setup and hold with the
+2.51 ns on 40 nets. A length limit for ``repair_design`` was tried and
+dropped: at 300 um, meant for the nets that the router takes round the SRAMs
+at two to four times their length between pins, it inserted 2,743 buffers
+on 1,577 nets, and legalizing them with the other repairs moved cells 59 um
+on average and up to 864 um, for a setup slack of -27.3 ns after the tree
+(fourth pass, first try). ``repair_timing`` then repairs setup and hold with the
 slow and fast Liberty (cells and SRAMs) loaded as two corners, hold with a
 margin of 0.05 ns. A chain's scan input shares its net with the logic that
 the flop before it drives, and hold repair put its delay cells on that shared
@@ -700,6 +724,17 @@ less than the margin, on a net that also feeds other pins, is moved to a
 ``buf_1`` beside its flop that drives it alone, so that hold repair delays
 that branch only. The same repairs run again on global-route parasitics in
 the routing stage.
+
+In shift, one scan clock drives both clock ports, so that the paths from AHB
+registers to core registers, asynchronous in the functional mode, are timed
+for hold across the difference of the two trees, about 2.5 ns at the slow
+corner; the kit's scan flops time ``D`` even while ``scan_en`` selects
+``SCD``. The second full pass missed hold there by 2.53 ns on 64 endpoints
+(``u_regs.access_data`` to ``u_init.pin_data``). Once the tree is built, the
+flow's constraints therefore carry the scan clock as well
+(``flow/incana_ec/scan_clock.sdc``): on both clock ports, physically exclusive
+of the functional clocks, without the reset pins (which test mode bypasses),
+so that one hold repair serves both modes.
 
 Routing
 ~~~~~~~
@@ -723,11 +758,18 @@ iterations without gain. After the repairs on global-route parasitics the netlis
 second time, from scratch: the region fix-ups rename the repair's cells into
 ``u_sw``, and the incremental global router, which finds cells by name, stopped
 on a renamed buffer (DRT-0297). The globally routed and repaired database is
-``5_global_route.odb``. No antenna diodes are placed yet: on the global routes
-of the third pass ``repair_antennas`` found 400 violations, and placing its
-``sg13g2_antennanp`` diodes stopped on two that the legalizer could not place
-(DPL-0036), most likely inside the region's fence, to which a new cell does
-not belong until the fix-ups.
+``5_global_route.odb``.
+
+Antenna diodes (``sg13g2_antennanp``) are placed on the global routes by
+``repair_antennas`` with a ratio margin of 20% and up to three rounds. On the
+third pass it found 400 violations and stopped on two diodes that the
+legalizer could not place (DPL-0036): a new diode belongs to no group, and the
+region's fence shut it out of the rows beside the switched gates that it
+protects. The fence is therefore opened to other cells (region type
+``INCLUSIVE``) for the repair only; the fix-ups then give each diode over the
+region its prefix, group and supply, the changed cells are legalized, and the
+design is routed globally once more. A repair that still stops is reported
+(FLW-0098) and the stage goes on without its diodes.
 
 The detailed router runs in a stage of its own, in a new session on that
 database: the router's pin access, run before global routing, keeps the names

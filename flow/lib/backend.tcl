@@ -17,6 +17,54 @@ set hold_margin 0.05
 # second global route fell from -0.78 to -15.4 ns
 set legalize_window 10.0
 
+# parasitic estimates from the clock tree on: the platform's, calibrated to the extraction
+# (flow/BLOCK/rc.tcl) at each corner that the session loads
+if {[info commands load_corner_libraries] eq ""} {
+  rename load_libraries load_corner_libraries
+  rename load_constraints load_flow_constraints
+  rename check_constraints check_flow_constraints
+}
+proc load_libraries {{corner_list ""}} {
+  if {$corner_list eq ""} {
+    set corner_list $::repair_corners
+  }
+  set ::loaded_corners $corner_list
+  load_corner_libraries $corner_list
+}
+
+proc set_parasitics {} {
+  source $::rc_script
+  source flow/$::block/rc.tcl
+  calibrate_parasitics $::loaded_corners
+}
+
+# once the tree is built, the flow's constraints come with the shift mode's scan clock
+# (flow/BLOCK/scan_clock.sdc gives the reasons), so that hold is repaired in both modes at once
+proc load_constraints {{files ""}} {
+  load_flow_constraints $files
+  if {$files eq "" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    load_flow_constraints [list flow/$::block/scan_clock.sdc]
+  }
+}
+
+# once the scan clock is loaded every register has two clocks by design, so the flow's constraint check
+# then leaves out the multiple-clock test, which the stages before the tree still make: deleting the
+# scan clock first did not clear the registers' clocks in OpenSTA (the warning stayed after a full
+# timing update)
+proc check_constraints {} {
+  if {[sta::find_clock clk_scan] eq "NULL"} {
+    check_flow_constraints
+    return
+  }
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set problems [string trim [sta::redirect_string_end]]
+  if {$problems ne ""} {
+    puts $problems
+    utl::error FLW 3 "timing constraints are incomplete"
+  }
+}
+
 # clock sink slew limit at the slow corner, about 130 ps at the typical corner where sign-off allows 150
 set clock_sink_slew_limit 0.200
 

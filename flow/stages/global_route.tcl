@@ -55,10 +55,25 @@ check_placement -verbose
 route_globally repaired
 
 # antennas
-# no diodes yet: on the global routes of the third pass repair_antennas found 400 violations, and
-# placing its diodes stopped on two that the legalizer could not place (DPL-0036), most likely inside
-# the region's fence, which a new cell does not belong to until the fix-ups. After detailed routing a
-# diode would need the fix-ups and a new session again. Antennas stay open
+# diodes go in on the global routes, ahead of the detailed router's new session, which takes the
+# names that the region fix-ups give them. On the third pass repair_antennas found 400 violations and
+# stopped on two diodes that the legalizer could not place (DPL-0036): a new diode belongs to no group,
+# and the region's fence shut it out of the rows beside the switched gates that it protects. The fence
+# is opened to other cells for the repair only; the fix-ups then give each diode over the region its
+# prefix, group and supply, and the design is routed globally once more. A repair that still stops leaves the stage going without its diodes, and
+# says so
+set region [[switched_group] getRegion]
+$region setRegionType INCLUSIVE
+set placed [placement_snapshot]
+if {[catch {repair_antennas sg13g2_antennanp -ratio_margin 20 -iterations 3} message]} {
+  utl::warn FLW 98 "antenna repair stopped: $message"
+}
+$region setRegionType EXCLUSIVE
+settle_region_cells
+legalize_changed_cells $placed $legalize_window
+check_placement -verbose
+# the fix-ups rename cells and the legalizer moves a few neighbours, so the routes are made afresh
+route_globally antennas
 
 estimate_parasitics -global_routing
 report_stage ${stage_name}_repaired
