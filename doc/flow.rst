@@ -632,6 +632,33 @@ allows 150 ps) is moved to a ``buf_4`` at the centre of each group of such
 pins within 60 um, which the pins' old net drives; legalization after the tree
 moves registers away from their leaf buffers in the crowded bands.
 
+The tree builder balances each clock gate's branch within itself but the
+branches among themselves only coarsely: after the fourth pass's tree, the
+mean arrival of a gate's registers ranged from 3.84 to 4.83 ns at the slow
+corner, while most of the core clock's registers lay between 4.0 and 4.2 ns,
+and the worst setup path launched 0.97 ns after its capture clock.
+``balance_clock_gates`` then takes the median arrival of the clock's registers
+as its target. A gate whose registers arrive more than 0.12 ns early gets a
+chain of ``buf_4`` between it and its branch, one for each 0.10 ns; a gate
+whose registers arrive more than 0.12 ns late takes its clock from higher up
+its parent's tree, from the buffer whose output arrives nearest to what the
+branch needs, among those that still drive fewer than eight pins, and the
+buffers left without a load go. One round runs (a second overshot). On the
+fourth pass's placement it delayed 39 gates with 70 buffers and clocked 67
+from higher up; the skew of the core clock's registers went from 0.82 to
+0.64 ns (always-on) and from 1.06 to 0.77 ns (switched), and after the
+stage's repairs setup was -1.076 ns against -1.443 ns without it
+(``runs/10_fourth_pass.rst``).
+
+The two trees themselves stay unbalanced: in shift, sign-off holds every
+port register within 1.2 ns of the mean, and the AHB tree (1.75 ns) is
+2.4 ns shorter than the core tree. A chain of 23 ``buf_8`` behind the
+``hclk`` port buffer brought the two within 0.02 ns at both corners, but the
+isolation enable then missed its bound by 2.36 ns: ``pwr_iso_en`` arrives
+5.0 ns after the AHB registers' clock and must reach the core synchroniser
+within 7.3 ns of the clock edge, which left 0.03 ns with the short tree. The
+remedy is a shorter core tree, which needs a different tree structure.
+
 ``report_clock_tree`` writes ``reports/STAGE_clock_tree.rpt`` after the tree,
 routing and the final stage: the latest clock arrival at every register and
 SRAM clock pin, grouped by clock, domain (``ao``, ``en``), sink kind and

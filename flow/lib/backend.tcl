@@ -1008,3 +1008,175 @@ proc stream_gds {def gds} {
     -rd top=$::design -rd tech=$klayout_tech/sg13g2.lyt -rd layer_map=$klayout_tech/sg13g2.map \
     -rd lefs=$lefs -rd gds=$libraries >@ stdout 2>@ stderr
 }
+
+# balance of the gated branches
+# The tree builder balances each clock gate's branch within itself, but the branches among
+# themselves only coarsely: after the tree of the fourth pass, the mean arrival of a gate's registers
+# ranged from 3.84 to 4.83 ns at the slow corner (clk_core, most registers between 4.0 and 4.2). Each
+# gate whose registers arrive more than the tolerance early gets a chain of buffers between it and
+# its branch; each gate whose registers arrive more than the tolerance late takes its clock from
+# higher up its parent's tree, from the buffer whose output arrives nearest to what the branch
+# needs. The target is the median arrival of the clock's registers at the slow corner.
+proc pin_clock_arrival {pin clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} {
+      continue
+    }
+    if {$corner ne "slow" || $name ne $clock} {
+      continue
+    }
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc iterm_arrival {iterm clock} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [pin_clock_arrival $pin $clock]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc balance_clock_gates {clock tolerance step buffer} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  lassign [clock_tree] tree_cells clock_nets region_sources
+  set groups {}
+  set all {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set time [pin_clock_arrival $pin $clock]
+    if {$time eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    set source [expr {[dict exists $tree_cells $name] ? [dict get $tree_cells $name] : $name}]
+    dict lappend groups $source $time
+    lappend all $time
+  }
+  set target [median $all]
+  set delayed 0
+  set retapped 0
+  set buffers 0
+  set master [[ord::get_db] findMaster $buffer]
+  dict for {source times} $groups {
+    set gate [$block findInst $source]
+    if {$gate eq "NULL" || ![is_clock_gate $gate]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late [expr {$mean - $target}]
+    if {$late < -$tolerance} {
+      # a chain of buffers between the gate and its branch
+      set count [expr {int(round(-$late / $step))}]
+      set output [$gate findITerm GCLK]
+      set branch [$output getNet]
+      lassign [$gate getLocation] x y
+      $output disconnect
+      set net [odb::dbNet_create $block balance_net_[incr ::balance_count]]
+      $output connect $net
+      for {set i 1} {$i <= $count} {incr i} {
+        set cell [odb::dbInst_create $block $master balance_[incr ::balance_count]]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        if {$i == $count} {
+          set net $branch
+        } else {
+          set net [odb::dbNet_create $block balance_net_[incr ::balance_count]]
+        }
+        [$cell findITerm X] connect $net
+        incr buffers
+      }
+      incr delayed
+    } elseif {$late > $tolerance} {
+      # the clock from higher up the parent's tree
+      set input [$gate findITerm CLK]
+      set now [iterm_arrival $input $clock]
+      set want [expr {$now - $late}]
+      set best ""
+      set best_error ""
+      set net [$input getNet]
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set cell [$driver getInst]
+        if {![is_tree_cell_master [$cell getMaster]]} {
+          break
+        }
+        set upper [[$cell findITerm A] getNet]
+        set upper_driver [net_driver $upper]
+        if {$upper_driver eq "" || ![is_tree_cell_master [[$upper_driver getInst] getMaster]]} {
+          break
+        }
+        set time [iterm_arrival $upper_driver $clock]
+        if {$time eq ""} {
+          break
+        }
+        if {[load_count $upper] < 8} {
+          set error [expr {abs($time + 0.05 - $want)}]
+          if {$best_error eq "" || $error < $best_error} {
+            set best $upper
+            set best_error $error
+          }
+        }
+        set net $upper
+      }
+      if {$best ne ""} {
+        set old [$input getNet]
+        $input disconnect
+        $input connect $best
+        remove_unloaded_tree $old
+        incr retapped
+      }
+    }
+  }
+  utl::info FLW 100 "$clock: target [format %.3f $target] ns at the slow corner; $delayed early gates delayed by $buffers $buffer, $retapped late gates clocked from higher up"
+}
+
+# tree buffers left without a load after a gate is clocked from higher up go, up to the first one
+# that still drives something
+proc remove_unloaded_tree {net} {
+  set block [ord::get_db_block]
+  while {[load_count $net] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![is_tree_cell_master [$cell getMaster]]} {
+      break
+    }
+    set upper [[$cell findITerm A] getNet]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+

@@ -31,6 +31,19 @@ if {[repair_clock_sink_slew $clock_sink_slew_limit sg13g2_buf_4]} {
   estimate_parasitics -placement
 }
 
+# balance of the gated branches (balance_clock_gates gives the reasons): gates whose registers arrive
+# more than 0.12 ns from the clock's median at the slow corner get a buf_4 for each 0.10 ns early, or
+# their clock from higher up when late. One round: on the fourth pass's tree it took the skew of the
+# core clock's registers from 0.82 to 0.64 ns (always-on) and from 1.06 to 0.77 ns (switched), and a
+# second round overshot (switched registers from 3.34 ns)
+set placed [placement_snapshot]
+balance_clock_gates clk_core 0.12 0.10 sg13g2_buf_4
+balance_clock_gates clk_ahb 0.12 0.10 sg13g2_buf_4
+settle_region_cells
+legalize_changed_cells $placed $legalize_window
+estimate_parasitics -placement
+report_clock_tree $reports/${stage_name}_balanced_clock_tree.rpt
+
 # electrical and timing repair at the slow and fast corners
 # the tree builder moves every clock gate to the centre of its sinks, and the legalizer moves logic
 # around the tree's buffers, so enable and data nets grow long enough to break slew limits
