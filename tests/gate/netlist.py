@@ -475,11 +475,15 @@ def write_list(handle, task, lines):
 
 
 # every net driven from inside the switched instance and read outside it is forced unknown at its
-# always-on loads; only clamp data inputs may read such a net
+# always-on loads; only clamp data inputs may read such a net. A cell with no output, such as the
+# antenna diode sg13g2_antennanp, is a load of no logic: the flow's own isolation check passes it too,
+# and the diode holds no state and drives nothing. Its count is printed. The fourth pass placed 36
+# such diodes beside clamp inputs outside the region, which this check rejected before it knew them
 def isolation(design, arguments):
     forces = []
     errors = []
     boundary = 0
+    passive = 0
     for net, drivers in design.drivers.items():
         if not any(instance is not None and is_switched(instance, arguments.switched) for instance, _, _ in drivers):
             continue
@@ -489,6 +493,9 @@ def isolation(design, arguments):
             continue
         boundary += 1
         for instance, pin, bit in outside:
+            if instance is not None and not instance.cell.outputs():
+                passive += 1
+                continue
             if instance is None:
                 errors.append(f'{net_name(net)} drives port {pin}[{design.port_index(pin, bit)}] without a clamp')
                 continue
@@ -547,6 +554,7 @@ def isolation(design, arguments):
             lines += [f'{base}.{register} = 0;' for register in registers]
         write_list(handle, 'clear_memories', lines)
     print(f'netlist: {boundary} nets leave {arguments.switched}, {len(forces)} always-on inputs forced, '
+          f'{passive} loads without an output (antenna diodes) passed, '
           f'{len(state)} always-on sequential cells watched, {len(memories)} memories')
 
     # the simulation still runs on a netlist that fails here, so that it shows where the unknowns go
