@@ -796,7 +796,12 @@ protects. The fence is therefore opened to other cells (region type
 ``INCLUSIVE``) for the repair only; the fix-ups then give each diode over the
 region its prefix, group and supply, the changed cells are legalized, and the
 design is routed globally once more. A repair that still stops is reported
-(FLW-0098) and the stage goes on without its diodes.
+(FLW-0098); the diodes inserted so far stay and the flow's legalization
+places them. On the fourth pass the repair found 428 violations, put 285
+jumpers on 243 nets, left 191, and its diode placement stopped on three
+diodes (DPL-0036) even with the fence open; the legalization then placed
+everything within 21.5 um, and 255 nets were over the ratio after detailed
+routing (410 without diodes on the second pass).
 
 The detailed router runs in a stage of its own, in a new session on that
 database: the router's pin access, run before global routing, keeps the names

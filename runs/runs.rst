@@ -189,3 +189,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - \-
      - :doc:`09_second_full_pass`
+   * - 18 fourth pass, routed and signed off whole
+     - e474ab2 RTL; flow 263bd0c (tree, global route, detailed route, final)
+     - final (GDS), whole ``signoff run``
+     - -1.563 (func, sign-off; -1.133 flow, extracted)
+     - -33.2 (func, sign-off)
+     - -0.535 (func, sign-off)
+     - 0
+     - 0 router violations
+     - 996,675 (placed cells, sign-off's figure)
+     - :doc:`10_fourth_pass`
+   * - 19 balance of the gated branches
+     - e474ab2 RTL, flow 37e47ad in a worktree
+     - global route repairs (legalization moved cells up to 806 um; stopped)
+     - -1.076 (tree stage), -1.288 (after global-route setup repair)
+     - -14.6 (tree stage)
+     - +0.008 (tree stage)
+     - 0 (first route)
+     - \-
+     - \-
+     - :doc:`10_fourth_pass`

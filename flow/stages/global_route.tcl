@@ -58,10 +58,11 @@ route_globally repaired
 # diodes go in on the global routes, ahead of the detailed router's new session, which takes the
 # names that the region fix-ups give them. On the third pass repair_antennas found 400 violations and
 # stopped on two diodes that the legalizer could not place (DPL-0036): a new diode belongs to no group,
-# and the region's fence shut it out of the rows beside the switched gates that it protects. The fence
-# is opened to other cells for the repair only; the fix-ups then give each diode over the region its
-# prefix, group and supply, and the design is routed globally once more. A repair that still stops leaves the stage going without its diodes, and
-# says so
+# and the region's fence may shut it out of the rows beside the switched gates that it protects. The
+# fence is opened to other cells for the repair only; the fix-ups then give each diode over the region
+# its prefix, group and supply, and the design is routed globally once more. With the fence open the
+# fourth pass still stopped on three diodes, so the fence is not the whole cause; a stop is reported,
+# the diodes inserted so far stay, and the legalization below places them
 set region [[switched_group] getRegion]
 $region setRegionType INCLUSIVE
 set placed [placement_snapshot]
