@@ -281,6 +281,12 @@ were open. Figures against the second pass:
      - 0.27 / 0.16 / 0.30%
      - 0.26 / 0.16 / 0.30%
 
+With the pending list of 29dad04 (the routing, drc and lvs rows removed,
+the other four rewritten), ``signoff run --only
+routing,lvs,drc,slack,electrical,clocks,antenna`` on the same database passed
+routing (6 of 6), lvs (11 of 11) and drc (3 of 3, 60 minutes) and left
+antenna, slack, clocks and electrical open with the same figures.
+
 On the same netlist (``build/incana_ec/6_final.v``): ``make scan-flush``
 passes (8 chains, 2,016 shift cycles, 105 s); ``make four-state`` and
 ``make four-state GATE_LEVEL=1`` pass. ``make iso-sim`` with the test scripts
@@ -288,3 +294,14 @@ of 263bd0c failed its structure step on 36 ``sg13g2_antennanp`` diodes beside
 clamp inputs outside the region, on switched nets, while its simulation passed
 (953 bytes of lane 0 bit-exact); with 9baa38d, which passes cells without an
 output as no logic load and still fails on a renamed clamp, it passes.
+
+The legalization of that run was repeated from a database saved just before
+it (the same stage up to hold repair, six threads; hold repair again ended at
+RSZ-0064) with a script that lists every cell moved by more than 50 um: 8,942
+cells, of which 8,427 were unchanged cells of the switched region (free
+neighbours of a changed cell), 159 changed and 317 new ones of the region, 38
+new always-on cells and one unchanged always-on cell. Many of the region's
+cells moved by about 580 um, some to the far side of the region (for
+example ``u_sw/u_lane1.g5714`` from (1,639.7, 446.0) to (2,317.4, 317.5) um).
+The blow-up is therefore in the legalization of the region's group, not in
+the always-on rows; its cause was not found in this session.

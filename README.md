@@ -15,8 +15,8 @@ the detailed router finished on its own with no violation, and LVS has no
 short. They failed only because their pending rows, from the second pass, no
 longer had anything failing under them; DRC is clean (862 rules; density not
 checked) and failed the same way. Those three rows are gone; run again with
-`--only` and the new list on the same database, routing and LVS pass (DRC's
-run had not ended when this was written).
+`--only routing,lvs,drc,slack,electrical,clocks,antenna` and the new list on
+the same database, routing, LVS and DRC pass and the other four stay open.
 Open: slack (setup -1.56 ns, hold -0.54 ns, shift-mode output hold -1.64 ns),
 electrical (slew and capacitance on long nets and SRAM pins), clocks
 (port-register skew, clock slew), antenna (255 nets). Every failing check is
