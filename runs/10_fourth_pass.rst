@@ -305,3 +305,6 @@ cells moved by about 580 um, some to the far side of the region (for
 example ``u_sw/u_lane1.g5714`` from (1,639.7, 446.0) to (2,317.4, 317.5) um).
 The blow-up is therefore in the legalization of the region's group, not in
 the always-on rows; its cause was not found in this session.
+With the region's type set to ``INCLUSIVE`` for that legalization, the result
+was the same (8,942 cells over 50 um, up to 806.3 um), so the fence type is
+not the cause either.
