@@ -26,11 +26,15 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 FLOW_FILES := $(wildcard flow/lib/flow.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl \
   flow/lib/physical.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl \
   constraints/*.sdc constraints/*.upf scripts/utilization.py scripts/layout_png.py)
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*))
+# the extraction and ECO libraries are read only by the stages after detailed routing, so that a change
+# to them does not redo the clock tree and routing stages
+ROUTED_LIBS := flow/lib/extraction.tcl flow/lib/eco.tcl
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*))
+ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts global-route route final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -68,9 +72,20 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW) FLOW_IN=$(BUILD)/5_global_route.odb FLOW_OUT=$@ FLOW_ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/stages/route.tcl
-$(eval $(call stage,6_final,$(BUILD)/5_route.odb,final,BACKEND_FILES))
+# ECO on the routed database: the extraction stage writes SPEF files only (extraction drops the router's
+# patches from the database in memory), and the ECO stage times the routed database with them
+$(BUILD)/5_eco.stamp: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb flow/stages/extract.tcl flow/stages/eco.tcl $(ROUTED_FILES) --text "$(OPENROAD_VERSION)"
 
-$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
+$(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW) FLOW_IN=$(BUILD)/5_route.odb FLOW_OUT=$(BUILD)/5_route_extracted \
+	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/stages/extract.tcl
+	$(FLOW) FLOW_IN=$(BUILD)/5_route.odb FLOW_SPEF=$(BUILD)/5_route_extracted FLOW_OUT=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/stages/eco.tcl
+$(eval $(call stage,6_final,$(BUILD)/5_eco.odb,final,ROUTED_FILES))
+
+$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -78,6 +93,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 
 # the final stage streams the GDS beside its database
@@ -90,7 +106,7 @@ VIEW_MODES := func iso
 VIEWS := $(BUILD)/views
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK)_$(mode)_$(corner).lib))
 
-$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb flow/stages/views.tcl
+$(VIEWS)/$(BLOCK)_%.lib: $(BUILD)/6_final.odb flow/stages/views.tcl flow/lib/extraction.tcl
 	@mkdir -p $(VIEWS) $(BUILD)/logs
 	$(FLOW) FLOW_IN=$< FLOW_OUT=$(VIEWS) VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	  $(OPENROAD) -log $(BUILD)/logs/7_views_$*.log flow/stages/views.tcl

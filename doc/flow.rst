@@ -698,17 +698,31 @@ keep the places that the builder chose, and the legalizer moves the logic
 around them, up to 1,000 um across and 500 um up or down as in placement.
 After each timing or antenna repair, only new, resized and moved cells and
 their unchanged neighbours are legalized: every unchanged cell outside the
-10 um bins around a changed one, and the bins next to those, is locked and
-leaves the region's group meanwhile, since the legalizer tries to place a
-locked group member all the same. Legalized without the locks, the repair's
-work was undone: the worst slack went from -0.65 ns after repair to -4.4 ns
-after legalization, which had moved cells up to 740 um. With every unchanged
-cell locked, the first full pass's repairs at global route were legalized by
-moving 898 cells about 360 um each, and setup at the second global route fell
-from -0.78 to -15.4 ns. The window does not cure a repair that piles hundreds
-of delay cells into a full band: on the first full pass's hold repair at
-global route (about 800 delay cells in lane 0), it moved 10,554 cells by
-235 um on average and doubled the wirelength (``runs/09_second_full_pass.rst``).
+10 um bins around a changed one, and the bins next to those, is locked.
+Legalized without the locks, the repair's work was undone: the worst slack
+went from -0.65 ns after repair to -4.4 ns after legalization, which had moved
+cells up to 740 um. The window does not cure a repair that piles hundreds of
+delay cells into a full band: on the first full pass's hold repair at global
+route (about 800 delay cells in lane 0), it moved 10,554 cells by 235 um on
+average and doubled the wirelength (``runs/09_second_full_pass.rst``).
+
+The detailed placer legalizes the cells of a group that has a region by a
+method of its own, not by its search outward from each cell's position. With
+the balanced clock tree (fifth pass, ``runs/11_fifth_pass.rst``) that moved
+8,427 unchanged cells of the switched region by more than 50 um, many by about
+580 um, and doubled the placement's wirelength, while the 8,457 free
+always-on cells moved 0.2 um on average; opening the fence (``INCLUSIVE``)
+changed nothing, since the placer keeps every cell of no group out of a
+group's region whatever its type. ``legalize_changed_cells`` therefore takes
+the region from its group (``detach_region``) and legalizes each side in a
+pass of its own, the other side's cells locked and its area covered by hard
+placement blockages: over the region for the always-on pass, and over the
+core around it for the switched pass. On the same database the switched
+side's 11,487 free cells then moved 0.3 um on average and 202 um at most (a
+new hold cell at the region's crowded lower edge), in two minutes. The wire
+buffers that global routing's repairs insert come ``FIRM`` and are legalized
+with the others when a repair resizes them (one had been resized in place to
+overlap its neighbour).
 
 Parasitic estimates
 ~~~~~~~~~~~~~~~~~~~
@@ -788,20 +802,18 @@ on a renamed buffer (DRT-0297). The globally routed and repaired database is
 ``5_global_route.odb``.
 
 Antenna diodes (``sg13g2_antennanp``) are placed on the global routes by
-``repair_antennas`` with a ratio margin of 20% and up to three rounds. On the
-third pass it found 400 violations and stopped on two diodes that the
-legalizer could not place (DPL-0036): a new diode belongs to no group, and the
-region's fence shut it out of the rows beside the switched gates that it
-protects. The fence is therefore opened to other cells (region type
-``INCLUSIVE``) for the repair only; the fix-ups then give each diode over the
+``repair_antennas`` with a ratio margin of 20% and up to three rounds. A new
+diode belongs to no group, and the detailed placer keeps a cell of no group
+out of a group's region whatever the region's type: the third and fourth
+passes stopped on two and three diodes beside switched gates (DPL-0036) with
+the fence closed and opened. The region is therefore taken from its group
+for the repair (``detach_region``); the fix-ups then give each diode over the
 region its prefix, group and supply, the changed cells are legalized, and the
 design is routed globally once more. A repair that still stops is reported
 (FLW-0098); the diodes inserted so far stay and the flow's legalization
-places them. On the fourth pass the repair found 428 violations, put 285
-jumpers on 243 nets, left 191, and its diode placement stopped on three
-diodes (DPL-0036) even with the fence open; the legalization then placed
-everything within 21.5 um, and 255 nets were over the ratio after detailed
-routing (410 without diodes on the second pass).
+places them. On the fifth pass the repair inserted 277 diodes and then
+stopped on the pin access of a cell that the fix-ups had renamed (DRT-9419);
+the legalization placed the diodes.
 
 The detailed router runs in a stage of its own, in a new session on that
 database: the router's pin access, run before global routing, keeps the names

@@ -17,6 +17,10 @@ set hold_margin 0.05
 # second global route fell from -0.78 to -15.4 ns
 set legalize_window 10.0
 
+# the kit's extraction rules are nominal only; the slow and fast corners take the spread of its other
+# rule sets on capacitance, as sign-off does
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
 # parasitic estimates from the clock tree on: the platform's, calibrated to the extraction
 # (flow/BLOCK/rc.tcl) at each corner that the session loads
 if {[info commands load_corner_libraries] eq ""} {
@@ -334,9 +338,15 @@ proc overlaps_box {inst box} {
 
 # legalization of changed cells
 # every cell that is still where and what it was is locked while the legalizer runs, so that only new,
-# resized and moved cells move; otherwise the legalizer pushes whole rows of the crowded bands between
-# the SRAMs hundreds of um away and undoes the repair it follows. The legalizer tries to place a locked
-# cell of a group all the same, so locked cells leave the region's group meanwhile
+# resized and moved cells and their near neighbours move; otherwise the legalizer pushes whole rows of
+# the crowded bands between the SRAMs hundreds of um away and undoes the repair it follows.
+# The detailed placer legalizes the cells of a group with a region by a method of its own, not by its
+# search from each cell's position: with the balanced clock tree (fifth pass) that moved 8,427 unchanged
+# cells of the switched region over 50 um, many by about 580 um, and doubled the placement's wire
+# length, while the always-on side's 8,457 cells moved 0.2 um on average. The region is therefore taken
+# from its group for the legalization, and each side is legalized in a pass of its own, fenced by hard
+# placement blockages over the other side: on the same database the switched side's cells then moved
+# 0.3 um on average and 202 um at most (a new hold cell at the region's crowded lower edge)
 proc placement_snapshot {} {
   set snapshot {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -345,16 +355,65 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+proc blockages_over {boxes} {
+  set block [ord::get_db_block]
+  set made {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend made [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    }
+  }
+  return $made
+}
+
+# the region's group is detached from its region and emptied while the detailed placer runs, and
+# restored afterwards
+proc detach_region {} {
+  set group [switched_group]
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  $region removeGroup $group
+  return [list $group $region]
+}
+
+proc attach_region {detached} {
+  lassign $detached group region
+  $region addGroup $group
+  join_switched_group
+}
+
+# the blockages that keep one side's cells on that side: over the region for the always-on side, over
+# the core around it for the switched side
+proc side_fence {side box} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx1 cy1 cx2 cy2
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] rx1 ry1 rx2 ry2
+  if {$side eq "ao"} {
+    return [blockages_over [list [list $rx1 $ry1 $rx2 $ry2]]]
+  }
+  return [blockages_over [list [list $cx1 $cy1 $rx1 $cy2] [list $rx2 $cy1 $cx2 $cy2] \
+    [list $rx1 $cy1 $rx2 $ry1] [list $rx1 $ry2 $rx2 $cy2]]]
+}
+
 proc legalize_changed_cells {snapshot {window 0}} {
   set block [ord::get_db_block]
+  set movable {}
   set unchanged {}
   set changed_bins {}
   set bin [expr {max(1, int($window * [$block getDbUnitsPerMicron]))}]
+  # the repairs' wire buffers come FIRM from the global routing stage, and a repair can resize them in
+  # place: they are legalized with the others and get their status back
+  set status {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} {
+    if {[$inst getPlacementStatus] ni {PLACED FIRM}} {
       continue
     }
+    lappend movable $inst
+    dict set status $inst [$inst getPlacementStatus]
+    set name [$inst getName]
     if {[dict exists $snapshot $name]
         && [dict get $snapshot $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
       lappend unchanged $inst
@@ -373,22 +432,35 @@ proc legalize_changed_cells {snapshot {window 0}} {
   # legalizer can make room by shifting neighbours a little instead of sending a new cell far away
   set locked {}
   foreach inst $unchanged {
-    if {$window > 0} {
-      lassign [$inst getLocation] x y
-      if {[dict exists $changed_bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
-        continue
-      }
+    lassign [$inst getLocation] x y
+    if {$window <= 0 || ![dict exists $changed_bins [expr {$x / $bin}],[expr {$y / $bin}]]} {
+      dict set locked $inst 1
     }
-    $inst setPlacementStatus LOCKED
-    if {[$inst getGroup] ne "NULL"} {
-      [$inst getGroup] removeInst $inst
-    }
-    lappend locked $inst
   }
-  utl::info FLW 85 "legalizing [expr {[llength [$block getInsts]] - [llength $locked]}] new, resized, moved or neighbouring cells around [llength $locked] locked ones"
-  detailed_placement -max_displacement {1000 500}
-  release_cells $locked
-  join_switched_group
+  set free [dict create en {} ao {}]
+  foreach inst $movable {
+    if {![dict exists $locked $inst]} {
+      dict lappend free [expr {[is_switched $inst] ? "en" : "ao"}] $inst
+    }
+  }
+  set box [region_box]
+  set detached [detach_region]
+  foreach side {en ao} {
+    foreach inst $movable {
+      $inst setPlacementStatus LOCKED
+    }
+    release_cells [dict get $free $side]
+    set fence [side_fence $side $box]
+    utl::info FLW 85 "legalizing [llength [dict get $free $side]] new, resized, moved or neighbouring cells on the [expr {$side eq "en" ? "switched" : "always-on"}] side, with [expr {[llength $movable] - [llength [dict get $free $side]]}] cells locked"
+    detailed_placement -max_displacement {1000 500}
+    foreach blockage $fence {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  attach_region $detached
 }
 
 # region fix-ups, before each detailed placement
@@ -929,70 +1001,6 @@ proc count_route_violations {file} {
   }
   close $in
   return $count
-}
-
-# parasitics
-# the platform's RC script sets via resistances of its own; extraction uses the technology LEF's
-# values per cut, as sign-off does
-proc set_cut_resistances {} {
-  set tech [ord::get_db_tech]
-  set layer ""
-  set cut 0
-  set in [open $::tech_lef]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\w+)\s*$} $line -> name]} {
-      set layer $name
-      set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-      set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
-      [$tech findLayer $layer] setResistance $ohms
-    } elseif {[regexp {^\s*END\s+(\w+)} $line -> name] && $name eq $layer} {
-      set layer ""
-      set cut 0
-    }
-  }
-  close $in
-}
-
-# the kit's extraction rules are nominal only; the slow and fast corners take the spread of its other
-# rule sets on capacitance, as sign-off does
-set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
-
-proc write_corner_spef {nominal file corner} {
-  copy_spef $nominal $file [list "*C_UNIT 1 PF" "*C_UNIT [dict get $::capacitance_scale $corner] PF"]
-}
-
-# a copy of a SPEF file with its header lines mapped; the nets follow unchanged
-proc copy_spef {source target mapping} {
-  set in [open $source]
-  set out [open $target w]
-  while {[gets $in line] >= 0} {
-    puts $out [string map $mapping $line]
-    if {[string match {\*D_NET *} $line]} {
-      break
-    }
-  }
-  fcopy $in $out
-  close $in
-  close $out
-}
-
-# names of the flat layout hold slashes, which the SPEF reader would take for hierarchy, so such a
-# file is read with another divider
-proc read_parasitics {file corner} {
-  set in [open $file]
-  set head [read $in 4000000]
-  close $in
-  set divider [expr {[regexp -line {^\*\d+ \S*[^\\\s]/} $head] ? "|" : "/"}]
-  if {$divider ne "/"} {
-    set copy [file rootname $file].read.spef
-    copy_spef $file $copy {"*DIVIDER /" "*DIVIDER |"}
-    set file $copy
-  }
-  sta::set_path_divider $divider
-  read_spef -corner $corner $file
-  sta::set_path_divider /
 }
 
 # GDS through KLayout with the kit's technology and layer map; the DEF's LEFs are named with full paths,

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/physical.tcl
 source flow/lib/backend.tcl
+source flow/lib/extraction.tcl
 set_stage_threads
 
 set ::clock_tree_built 1
@@ -22,16 +23,7 @@ write_verilog -remove_cells $fill_cells $stem.v
 
 # extraction
 # the rules are nominal; the slow and fast corners scale their capacitance as sign-off does
-set_cut_resistances
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $stem.nominal.spef
-foreach corner $corners {
-  write_corner_spef $stem.nominal.spef $stem.$corner.spef $corner
-}
-foreach corner $repair_corners {
-  read_parasitics $stem.$corner.spef $corner
-}
+extract_layout $stem
 
 # reports
 report_stage $stage_name

@@ -56,20 +56,18 @@ route_globally repaired
 
 # antennas
 # diodes go in on the global routes, ahead of the detailed router's new session, which takes the
-# names that the region fix-ups give them. On the third pass repair_antennas found 400 violations and
-# stopped on two diodes that the legalizer could not place (DPL-0036): a new diode belongs to no group,
-# and the region's fence may shut it out of the rows beside the switched gates that it protects. The
-# fence is opened to other cells for the repair only; the fix-ups then give each diode over the region
-# its prefix, group and supply, and the design is routed globally once more. With the fence open the
-# fourth pass still stopped on three diodes, so the fence is not the whole cause; a stop is reported,
-# the diodes inserted so far stay, and the legalization below places them
-set region [[switched_group] getRegion]
-$region setRegionType INCLUSIVE
+# names that the region fix-ups give them. A new diode belongs to no group, and the detailed placer
+# keeps a cell of no group out of a group's region whatever the region's type: the third and fourth
+# passes stopped on two and three diodes beside switched gates (DPL-0036) with the fence closed and
+# opened. The region is taken from its group for the repair; the fix-ups then give each diode over the
+# region its prefix, group and supply, and the design is routed globally once more. A stop is still
+# reported, the diodes inserted so far stay, and the legalization below places them
 set placed [placement_snapshot]
+set detached [detach_region]
 if {[catch {repair_antennas sg13g2_antennanp -ratio_margin 20 -iterations 3} message]} {
   utl::warn FLW 98 "antenna repair stopped: $message"
 }
-$region setRegionType EXCLUSIVE
+attach_region $detached
 settle_region_cells
 legalize_changed_cells $placed $legalize_window
 check_placement -verbose

@@ -1,6 +1,7 @@
 source flow/lib/flow.tcl
 source flow/lib/physical.tcl
 source flow/lib/backend.tcl
+source flow/lib/extraction.tcl
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
