@@ -8,7 +8,8 @@ BLOCK := incana_ec
 BUILD := build/$(BLOCK)
 CONFIG := signoff/$(BLOCK).toml
 # thread counts are pinned, since a stage repeats exactly only at the same count; the stages from the
-# clock tree on, which CI does not run, take eight
+# clock tree on, which CI does not run, take eight. Their setting is private, so that a stage that they
+# need rebuilt (placement, say) keeps its own count
 THREADS := 4
 BACKEND_THREADS := 8
 export TMPDIR := /tmp
@@ -34,7 +35,7 @@ ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts global-route route eco final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco antenna final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -83,9 +84,11 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/stages/extract.tcl
 	$(FLOW) FLOW_IN=$(BUILD)/5_route.odb FLOW_SPEF=$(BUILD)/5_route_extracted FLOW_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/stages/eco.tcl
-$(eval $(call stage,6_final,$(BUILD)/5_eco.odb,final,ROUTED_FILES))
+$(eval $(call stage,5_antenna,$(BUILD)/5_eco.odb,antenna,ROUTED_FILES))
+$(eval $(call stage,6_final,$(BUILD)/5_antenna.odb,final,ROUTED_FILES))
 
-$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb $(BUILD)/6_final.odb: THREADS = $(BACKEND_THREADS)
+$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb $(BUILD)/5_antenna.odb \
+  $(BUILD)/6_final.odb: private THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,6 +97,7 @@ cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+antenna: $(BUILD)/5_antenna.odb
 final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 
 # the final stage streams the GDS beside its database

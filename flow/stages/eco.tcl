@@ -32,52 +32,37 @@ legalize_changed_cells $placed 0
 check_placement -verbose
 
 # global routes of the changed nets
-# The incremental global router starts after the repairs: started before them, it gave the repairs its
-# routes as parasitics, on which a rebuffered net had no segment at its new pins (GRT-0703, on the
-# fourth pass's routed database). Each changed net loses its wires and is marked for the router by
-# reconnecting one of its pins
+# Each changed net loses its wires, and the global router, which routes only the nets that have none,
+# gives them new guides. The incremental router was tried first: started before the repairs, it gave
+# them its routes as parasitics, on which a rebuffered net had no segment at its new pins (GRT-0703);
+# started after them, with the changed nets marked by reconnecting a pin, its guides took 205 shorts
+# to the Metal4 supply straps after seven iterations of the detailed router, stubborn at 68 after 43
+# (fourth pass's routed database)
 set nets [changed_nets $placed $terminals]
-source flow/$block/route.tcl
-global_route -start_incremental
 foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-utl::info FLW 100 "ECO: [llength $nets] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/${stage_name}_congestion.rpt
+utl::info FLW 109 "ECO: [llength $nets] nets to reroute"
+source flow/$block/route.tcl
+global_route -congestion_iterations 50 -congestion_report_file $reports/${stage_name}_congestion.rpt \
+  -allow_congestion -verbose
 
-# detailed route of the changed nets; the router keeps the other nets' wires
+# detailed route of the changed nets; the router keeps the other nets' wires. The database before it
+# is kept for diagnosis
+write_db [file rootname $::env(FLOW_OUT)]_placed.odb
 set drc_report $reports/${stage_name}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+set route_options {}
+if {[info exists ::env(FLOW_ROUTE_END_ITER)] && $::env(FLOW_ROUTE_END_ITER) ne ""} {
+  lappend route_options -droute_end_iter $::env(FLOW_ROUTE_END_ITER)
+  utl::warn FLW 97 "detailed routing ends after iteration $::env(FLOW_ROUTE_END_ITER)"
+}
+detailed_route -output_drc $drc_report -verbose 1 {*}$route_options
 utl::info FLW 101 "[count_route_violations $drc_report] routing violations after the ECO's detailed route"
 
-# antennas on the detailed routes, in one iteration (the repair performs only one on detailed routes,
-# GRT-0121). The diode placement keeps a diode out of a group's region; with the region taken from its
-# group, as the legalizer does, the repair crashed in its diode placement (signal 11 in setDiodeLoc, on
-# the fourth pass's routed database), so the fence is only opened (INCLUSIVE) as in the global routing
-# stage, a stop is reported, and the legalizer then places what the repair left. The diodes keep their
-# names until the final stage's fix-ups, since the detailed router that routes them already knows them
-# by name; connect_supplies gives each the supply of the rows it sits in
-check_antennas -report_file $reports/${stage_name}_antennas_before.rpt
-set region [[switched_group] getRegion]
-$region setRegionType INCLUSIVE
-set placed [placement_snapshot]
-if {[catch {repair_antennas sg13g2_antennanp -ratio_margin 20 -iterations 1} message]} {
-  utl::warn FLW 98 "antenna repair stopped: $message"
-}
-$region setRegionType EXCLUSIVE
-legalize_changed_cells $placed 0
-connect_supplies
-check_placement -verbose
-detailed_route -output_drc $drc_report -verbose 1
 check_antennas -report_file $reports/${stage_name}_antennas.rpt
-utl::info FLW 92 "[count_route_violations $drc_report] routing violations after detailed route"
+check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage $stage_name
