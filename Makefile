@@ -35,7 +35,7 @@ ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts global-route route eco antenna final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -84,10 +84,11 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/stages/extract.tcl
 	$(FLOW) FLOW_IN=$(BUILD)/5_route.odb FLOW_SPEF=$(BUILD)/5_route_extracted FLOW_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/stages/eco.tcl
-$(eval $(call stage,5_antenna,$(BUILD)/5_eco.odb,antenna,ROUTED_FILES))
-$(eval $(call stage,6_final,$(BUILD)/5_antenna.odb,final,ROUTED_FILES))
+# no antenna repair follows the ECO: on the detailed routes, repair_antennas crashed in its diode
+# placement (signal 11 in setDiodeLoc) on the fourth and fifth passes' databases (doc/flow.rst)
+$(eval $(call stage,6_final,$(BUILD)/5_eco.odb,final,ROUTED_FILES))
 
-$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb $(BUILD)/5_antenna.odb \
+$(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb \
   $(BUILD)/6_final.odb: private THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
@@ -97,7 +98,6 @@ cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
-antenna: $(BUILD)/5_antenna.odb
 final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 
 # the final stage streams the GDS beside its database

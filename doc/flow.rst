@@ -42,6 +42,11 @@ Stages
      - ``5_route.odb``
      - ``flow/stages/route.tcl``
      - detailed routing
+   * - ``make eco``
+     - ``5_route_extracted.*.spef``, ``5_eco.odb``
+     - ``flow/stages/extract.tcl``, ``flow/stages/eco.tcl``
+     - extraction of the routed database; electrical, setup and hold repair
+       on it, and the routes of the changed nets
    * - ``make final``
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
@@ -820,14 +825,67 @@ database: the router's pin access, run before global routing, keeps the names
 of cells added later, and in one session the router stopped on cells that the
 fix-ups had renamed (DRT-1231). It runs on the stage's threads, and ends after its
 iteration ``ROUTE_END_ITER`` (counted from 0) when that is set. Antenna violations on the
-detailed routes are reported (``reports/5_route_antennas.rpt``) and judged by
-sign-off; no repair round follows detailed routing, since a diode added there
-would need the fix-ups and a new session again.
+detailed routes are reported (``reports/5_route_antennas.rpt``); no repair
+round follows (see the ECO below).
+
+ECO on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs before detailed routing see estimates; the ECO stage repairs on
+the extraction of the routed database. ``flow/stages/extract.tcl`` extracts
+``5_route.odb`` and writes the SPEF files only, since extraction drops the
+router's patches from the database in memory. ``flow/stages/eco.tcl`` reads
+the routed database, estimates every net from placement and then reads the
+extracted parasitics over the estimate: the routed nets keep their
+extraction, and the nets that the repairs change fall back to the estimate
+(read alone, the extraction left a changed net with its old wire's
+parasitics). On the fourth pass's routed database the worst setup slack read
+-2.108 ns on the estimate and -1.563 ns extracted, the same as sign-off's, and
+stayed there through the electrical repair.
+
+The repairs: ``repair_design``; then a ``buf_8`` beside each driver on the
+worst 300 failing paths whose output slew is over 0.8 ns on more than
+0.06 pF (``buffer_slow_drivers``, flow/lib/eco.tcl), since the repair's own
+rebuffering gave up on such nets (RSZ-0075) and left lane 2's idle detection,
+a ``nor4_2`` and a ``nor3_2`` into 0.16 and 0.17 pF, the worst path; then
+``repair_timing`` for setup (200 iterations) and hold (margin 0.05 ns). On
+the fourth pass's routed database, 38 such buffers took the worst setup slack
+from -1.563 to -0.761 ns, and 40 iterations of setup repair to -0.277 ns.
+The new and resized cells are legalized with every other cell locked. Every
+net that a changed cell touches, or whose pins changed, loses its wires, and
+``global_route``, which routes only the nets that have none, gives those nets
+new guides; the detailed router then routes them and keeps the other nets'
+wires. The incremental global router was tried first: started before the
+repairs, it gave them its routes as parasitics, on which a rebuffered net had
+no segment at its new pins (GRT-0703); started after them, its guides left
+205 shorts to the Metal4 straps after seven iterations of the detailed
+router. Routed globally afresh, the same database routed to no violation in
+five iterations. The database before the detailed route is kept as
+``5_eco_placed.odb``.
+
+Every stage that reads extracted parasitics checks their annotation
+(``check_annotation``): a driver without parasitics fails the stage unless
+its net has no other pin (unused input ports, open SRAM outputs, the tree
+builder's dummy loads; 740 on the fourth pass). SPEF files are written and
+read with the divider ``|``, as sign-off's are, since the flat names hold
+slashes: written with ``/`` and read through a copy with the divider
+changed, the fourth pass's final stage had timed 1,590 drivers, most of them
+clock buffers below the switched gates, with no parasitics, and its setup
+slack read -1.133 ns where sign-off read -1.563 ns. The check fails on those
+files (952 drivers of connected nets without annotation).
+
+No antenna repair follows the ECO. ``repair_antennas`` on the detailed
+routes crashed in its diode placement (signal 11 in ``setDiodeLoc``, after
+finding 260 to 268 violating nets) on the fourth pass's routed database with
+the region taken from its group, and on the fifth pass's ECO database in a
+stage of its own with the fence only opened; the antenna check stays open
+(``signoff/pending``).
 
 Final stage
 ~~~~~~~~~~~
 
-The final stage fills the rows with ``sg13g2_fill_1`` to ``fill_8`` only,
+The final stage reads ``5_eco.odb`` and fills the rows with
+``sg13g2_fill_1`` to ``fill_8`` only,
 since the kit's decap cells break Metal1 spacing (M1.b) next to routed wires.
 Supplies are connected again by script, and the database, the DEF and the
 netlist are written before extraction, which drops the router's patches.

@@ -7,7 +7,7 @@ set_stage_threads
 
 # ECO on the routed database, timed on its extracted parasitics (FLOW_SPEF, the extraction stage's
 # stem): electrical, setup and hold repair, the new and resized cells legalized with every other cell
-# locked, their nets rerouted globally and in detail, then antenna repair on the detailed routes.
+# locked, and their nets rerouted globally and in detail. No antenna repair follows (Makefile).
 # After the routes, the clock skew that the extraction gives is about 1.6 times the tree stage's
 # estimate, so hold misses appear across the gated branches that the earlier stages saw met
 # The placement estimate goes first: the extracted parasitics then replace it on every routed net, and

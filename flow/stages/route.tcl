@@ -11,8 +11,8 @@ set stage_name [file rootname [file tail $::env(FLOW_OUT)]]
 source flow/$block/route.tcl
 
 # detailed route
-# no antenna diodes are placed yet (see the global routing stage); what the detailed routes break is
-# reported here and judged by sign-off
+# antenna diodes are placed on the global routes (see the global routing stage); what the detailed
+# routes still break is reported here and judged by sign-off
 # FLOW_ROUTE_END_ITER, when set (make ROUTE_END_ITER=N), makes iteration N the router's last (the
 # router counts from 0, so N + 1 iterations run): the second full pass left 30,268, 9,012 and 7,964
 # violations after its first three iterations, about 15 minutes each, and was routed with N = 3 to
