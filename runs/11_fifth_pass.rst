@@ -123,3 +123,97 @@ Extraction and ECO
 
 Extracted (``5_route_extracted``): WNS -1.124 ns, TNS -44.1 ns, hold
 -0.442 ns; 740 drivers unannotated, all on nets with no other pin.
+
+ECO stage (``5_eco.odb``, flow of e6fbe2d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - electrical repair
+     - 38 slew, 7 fanout and 26 capacitance violations; 31 buffers on 71
+       nets, 9 cells resized
+   * - slow drivers
+     - 45 ``buf_8`` after drivers on the worst 300 failing paths (slew over
+       0.8 ns on more than 0.06 pF)
+   * - setup repair
+     - 137 failing endpoints; ends after 200 iterations at -0.378 ns on
+       estimates for the changed nets (10 endpoints left, worst the clock
+       gate ``u_lane0.g45``)
+   * - hold repair
+     - 380 failing endpoints, 22 delay cells, to the margin
+   * - legalization
+     - 161 switched and 316 always-on free cells; 0.0 and 0.1 um on average,
+       219.2 and 158.8 um at most
+   * - routes of the changed nets
+     - 1,064 nets; global route of those only; detailed route in five
+       iterations (5,116, 1,726, 1,642, 9 and 0 violations), 9 min 45 s
+   * - antennas after it
+     - 260 nets over the ratio (``check_antennas``); no repair (see below)
+
+The antenna stage of e6fbe2d ran next on this database and crashed in
+``repair_antennas`` (signal 11 in ``setDiodeLoc``) after finding 260
+violating nets, with the region's fence opened; commit 571a4a4 dropped the
+stage, and the final stage read ``5_eco.odb``.
+
+Final stage (the scripts of e6fbe2d, with the Makefile that became 571a4a4,
+which reads ``5_eco.odb``): fill, extraction and the GDS. The extraction's annotation check
+passed (740 drivers unannotated, all on nets with no other pin). Extracted,
+slow and fast corners loaded: WNS -0.489 ns, TNS -3.48 ns, hold +0.025 ns.
+
+Commit 571a4a4 also corrected comments in the detailed routing and ECO stage
+scripts, so ``make`` from it reruns those two stages and the final stage
+(their content hashes changed); their other inputs are the ones that ran.
+
+A second ECO round (experiment, scratch build, four threads)
+------------------------------------------------------------
+
+The extraction and ECO stages of e6fbe2d run once more on ``5_eco.odb``:
+extracted before it, WNS -0.489 ns and hold +0.025 ns (the final stage's
+figures); its repairs ended at -0.169 ns setup (1 endpoint) on estimates for
+the changed nets, with 14 delay cells, and 356 nets routed to 0 violations.
+Extracted after it, setup fell to -1.729 ns (hold +0.028 ns). The worse path
+has not been read yet; the flow keeps one round.
+
+Sign-off (whole run)
+--------------------
+
+``signoff run signoff/incana_ec.toml -j 8 --record`` on the build of this
+pass, with the pending list of the commit that records it; excerpt in
+``runs/11_signoff.txt`` (written by ``scripts/signoff_summary.py``), figures
+in ``runs/signoff.csv``. Verdict ``SIGNOFF OPEN``: 25 checks pass (routing, DRC with 862 rules and no
+marker, LVS with no open or short, design, size, bench, coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power,
+ir, corners, parasitics, sdc, constrained, exceptions, lock, goals); open:
+
+- slack (52 of 63 items): setup -0.489 ns func slow (30 endpoints, 3.48 ns
+  in all; the flow's final stage read the same), -0.372 ns iso (9); shift:
+  output hold -1.650 / -1.042 / -0.702 ns (slow / typical / fast) on
+  ``hrdata`` (35), removal -0.209 ns on ``rst_n`` (2), hold -0.102 ns from
+  ``pwr_iso_en`` (1 to 6 endpoints). Functional and iso hold, output setup,
+  recovery and the other items pass.
+- electrical (13 of 28): slow corner 29 slew pins (worst 2.97 ns against
+  2.507 ns) and 15 capacitance pins (worst 335 fF against 300 fF); typical
+  and fast: ``A_DIN[13]`` of both init tables, three ``A_DOUT`` pins of lane
+  0's context memory (up to 68.6 fF against 64 fF).
+- clocks (15 of 21): port-register skew 0.786 ns func slow (35 of 620),
+  2.347 / 1.457 ns in shift (146 of 4,777); 86 clock pins over 150 ps at the
+  typical corner (worst 332 ps).
+- antenna: 260 nets; the worst cumulative area ratio in its report is 1,527
+  (Metal4, net of ``u_lane0.u_ofifo.bs_data[9]``'s scan input); 392 layer
+  entries over 200. The fourth pass's report had 1,454 at most, although the
+  fourth pass's README quoted the first listed net's 290.
+
+Power 55.2 mW on the workload (typical corner); IR drop 0.26% VDD, 0.16%
+VDD_EN, 0.30% VSS. The run took 71 minutes (DRC 70). It read the pending
+rows of 571a4a4, whose reasons were the fourth pass's; the same four checks
+are open, and the rows' reasons are the fifth pass's in the commit that
+records the run.
+
+Gate-level checks on the final netlist (``make scan-flush iso-sim
+four-state`` and ``make four-state GATE_LEVEL=1``): scan flush passes (8
+chains, 2,016 shift cycles, 125 s); the isolation run passes (953 bytes of
+lane 0 bit-exact, 3,096 always-on sequential cells and every output known,
+35 antenna diodes on switched nets passed as loads without an output); both
+four-state runs pass.

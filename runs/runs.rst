@@ -209,3 +209,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - \-
      - \-
      - :doc:`10_fourth_pass`
+   * - 20 fifth pass: balanced tree, two-pass legalization, ECO on the extraction
+     - e474ab2 RTL; flow efae057 (tree, global route, detailed route), e6fbe2d (ECO, final)
+     - final (GDS), whole ``signoff run``
+     - -0.489 (func, sign-off and flow, extracted; -1.124 before the ECO)
+     - -3.48 (func, sign-off)
+     - met in func and iso (sign-off); shift output hold -1.650
+     - 0
+     - 0 router violations (detailed route and ECO); DRC and LVS clean
+     - 1,009,496 (placed cells, sign-off's figure)
+     - :doc:`11_fifth_pass`
