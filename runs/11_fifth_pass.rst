@@ -173,8 +173,13 @@ The extraction and ECO stages of e6fbe2d run once more on ``5_eco.odb``:
 extracted before it, WNS -0.489 ns and hold +0.025 ns (the final stage's
 figures); its repairs ended at -0.169 ns setup (1 endpoint) on estimates for
 the changed nets, with 14 delay cells, and 356 nets routed to 0 violations.
-Extracted after it, setup fell to -1.729 ns (hold +0.028 ns). The worse path
-has not been read yet; the flow keeps one round.
+Extracted after it, setup fell to -1.729 ns (hold +0.028 ns). The worst path
+after it, from ``u_sw/u_lane2.u_pack.wr_bcnt[1]`` to
+``u_sw/u_lane2.u_pack.cnt_bytes[9]``, runs through a chain of 42 ``buf_1``
+(``rebuffer19740`` to ``rebuffer19775`` and on) that the round's setup repair
+strung on the net after ``u_sw/u_lane2.g9456``, about 0.13 ns each. The flow
+keeps one round; removing such chains, or bounding the repair's buffering,
+comes before a second.
 
 Sign-off (whole run)
 --------------------
