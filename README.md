@@ -113,7 +113,9 @@ Closed:
 Open (each is on `signoff/pending` with its reason):
 
 - Timing (fifth pass, sign-off): setup -0.489 ns at the slow corner (30
-  endpoints, lane 1's binarizer to its context selector) and -0.372 ns in iso
+  endpoints, lane 1's binarizer to its context selector; its launch clock,
+  behind lane 1's gate `g40`, arrives 0.54 ns after its capture clock, behind
+  gate `g25`, in the flow's final report) and -0.372 ns in iso
   (9 endpoints, into the clock gate `u_lane0.g45`). The ECO ran one round,
   and the nets that it changed were timed on placement estimates until the
   final extraction. Shift: `hrdata` outputs miss hold by 1.65 ns against the
