@@ -30,12 +30,15 @@ FLOW_FILES := $(wildcard flow/lib/flow.tcl flow/lib/design.tcl flow/lib/report.t
 # the extraction and ECO libraries are read only by the stages after detailed routing, so that a change
 # to them does not redo the clock tree and routing stages
 ROUTED_LIBS := flow/lib/extraction.tcl flow/lib/eco.tcl
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*))
+# and the second ECO round's library only by that round
+ECO2_LIBS := flow/lib/eco2.tcl
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(ECO2_LIBS),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*))
 ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
+ECO2_FILES := $(ROUTED_FILES) $(ECO2_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts global-route route eco final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route eco eco2 diodes final views signoff early check-targets ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -84,12 +87,25 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_eco.stamp
 	  $(OPENROAD) -log $(BUILD)/logs/5_extract.log flow/stages/extract.tcl
 	$(FLOW) FLOW_IN=$(BUILD)/5_route.odb FLOW_SPEF=$(BUILD)/5_route_extracted FLOW_OUT=$@ \
 	  $(OPENROAD) -log $(BUILD)/logs/5_eco.log flow/stages/eco.tcl
-# no antenna repair follows the ECO: on the detailed routes, repair_antennas crashed in its diode
-# placement (signal 11 in setDiodeLoc) on the fourth and fifth passes' databases (doc/flow.rst)
-$(eval $(call stage,6_final,$(BUILD)/5_eco.odb,final,ROUTED_FILES))
+# the second ECO round times the first round's routes on their own extraction; it takes the items that
+# sign-off found open after the first round, antenna diodes included: on the detailed routes,
+# repair_antennas crashed in its diode placement (signal 11 in setDiodeLoc) on the fourth and fifth
+# passes' databases (doc/flow.rst)
+$(BUILD)/5_eco2.stamp: $(BUILD)/5_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_eco.odb flow/stages/extract.tcl flow/stages/eco2.tcl $(ECO2_FILES) --text "$(OPENROAD_VERSION)"
+
+$(BUILD)/5_eco2.odb: $(BUILD)/5_eco2.stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW) FLOW_IN=$(BUILD)/5_eco.odb FLOW_OUT=$(BUILD)/5_eco_extracted \
+	  $(OPENROAD) -log $(BUILD)/logs/5_eco_extract.log flow/stages/extract.tcl
+	$(FLOW) FLOW_IN=$(BUILD)/5_eco.odb FLOW_SPEF=$(BUILD)/5_eco_extracted FLOW_OUT=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/5_eco2.log flow/stages/eco2.tcl
+# the diodes for the nets that the second round's routes break, in a session of its own
+$(eval $(call stage,5_diodes,$(BUILD)/5_eco2.odb,diodes,ECO2_FILES))
+$(eval $(call stage,6_final,$(BUILD)/5_diodes.odb,final,ROUTED_FILES))
 
 $(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb $(BUILD)/5_eco.odb \
-  $(BUILD)/6_final.odb: private THREADS = $(BACKEND_THREADS)
+  $(BUILD)/5_eco2.odb $(BUILD)/5_diodes.odb $(BUILD)/6_final.odb: private THREADS = $(BACKEND_THREADS)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -98,6 +114,8 @@ cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_global_route.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
+eco2: $(BUILD)/5_eco2.odb
+diodes: $(BUILD)/5_diodes.odb
 final: $(BUILD)/6_final.odb $(BUILD)/final.gds
 
 # the final stage streams the GDS beside its database

@@ -47,6 +47,17 @@ Stages
      - ``flow/stages/extract.tcl``, ``flow/stages/eco.tcl``
      - extraction of the routed database; electrical, setup and hold repair
        on it, and the routes of the changed nets
+   * - ``make eco2``
+     - ``5_eco_extracted.*.spef``, ``5_eco2.odb``
+     - ``flow/stages/extract.tcl``, ``flow/stages/eco2.tcl``
+     - extraction of the first ECO's database; antenna diodes, clock gate
+       and clock sink buffers, shift-mode port timing, electrical, setup and
+       hold repair on it, and the routes of the changed nets
+   * - ``make diodes``
+     - ``5_diodes.odb``
+     - ``flow/stages/diodes.tcl``
+     - antenna diodes for the nets that the second ECO round's routes break,
+       and their routes
    * - ``make final``
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
@@ -874,17 +885,77 @@ clock buffers below the switched gates, with no parasitics, and its setup
 slack read -1.133 ns where sign-off read -1.563 ns. The check fails on those
 files (952 drivers of connected nets without annotation).
 
-No antenna repair follows the ECO. ``repair_antennas`` on the detailed
-routes crashed in its diode placement (signal 11 in ``setDiodeLoc``, after
-finding 260 to 268 violating nets) on the fourth pass's routed database with
-the region taken from its group, and on the fifth pass's ECO database in a
-stage of its own with the fence only opened; the antenna check stays open
-(``signoff/pending``).
+``repair_antennas`` on the detailed routes crashed in its diode placement
+(signal 11 in ``setDiodeLoc``, after finding 260 to 268 violating nets) on
+the fourth pass's routed database with the region taken from its group, and
+on the fifth pass's ECO database in a stage of its own with the fence only
+opened. The second ECO round places the diodes itself.
+
+Second ECO round
+~~~~~~~~~~~~~~~~
+
+``flow/stages/eco2.tcl`` (helpers in ``flow/lib/eco2.tcl``) reads the first
+round's database with its own extraction (``5_eco_extracted``) and takes the
+items that sign-off found open after the first round on the fifth pass
+(``runs/11_signoff.txt``), in this order:
+
+- Antenna diodes. ``check_antennas`` on the first round's wires; each
+  violating net gets an ``sg13g2_antennanp`` beside each of its gates (a gate
+  with a diode within 10 um on the net keeps that one). The diode's 2.0 um2
+  of diffusion raises the kit's cumulative ratio limit from 200 to over
+  3,200. A diode at the violating gate alone was tried first, on the fifth
+  pass: after the reroute 52 nets broke the rule, 25 of them nets that the
+  round had changed; of the 27 that had a diode, 21 broke it again at the
+  same gates and 6 at other gates (``net12690``: one of seven buffer inputs
+  before, two others after). With a diode at every gate, 42 nets broke it
+  after the reroute, 24 of them with diodes at all their gates; on one of
+  these (``_16239_``) the gate's wire climbed to Metal4 before the diode
+  joined it, so the ratio at Metal4 got no credit for the diode.
+- Clock gates whose output slew is over 0.5 ns at the slow corner get a
+  ``buf_8`` beside them: lane 1's output FIFO gate stood 0.2 pF of wire from
+  its buffer (1.28 ns of slew, 1.04 ns of delay), which put its 35 port
+  registers 0.78 ns after the core clock's mean (0.5 ns at most).
+- Clock sink slew on the extraction: register clock pins over 0.19 ns at the
+  slow corner get a ``buf_4`` at the centre of each group of them within
+  60 um (sign-off allows 150 ps at the typical corner; far sinks saw 0.69 to
+  0.78 times the slow corner's slew there).
+- The shift mode's port timing (``constrain_shift_ports``): every input but
+  ``scan_en`` and ``test_mode`` held, and every output strobed, at 0 ns from
+  the register nearest the scan clock's mean arrival at the slow corner, as
+  sign-off's shift mode does, so that hold repair covers the ports too. The
+  helper that sign-off's constraints use for the mean took about four
+  minutes a call on this layout, so the stage finds the register itself.
+- ``repair_design`` with slew and capacitance margins of 20%, and the
+  slow-driver buffers of the first round.
+- Chains of three or more ``rebuffer`` buffers in series, each driving only
+  the next, are removed (``remove_rebuffer_chains``; the list handed to
+  ``remove_buffers`` is never empty, since with none it strips every buffer).
+  On the fifth pass the worst setup path ran through nine ``buf_1`` of such a
+  chain (1.2 ns). Setup repair then runs with ``buf_1`` excluded.
+- A delay cell in front of the core reset synchroniser's reset pins: in
+  shift, ``rst_n`` is a held input that reaches them directly, and their
+  removal check missed by 0.21 ns at the slow corner.
+- Hold repair, with the shift mode's ports.
+- Legalization and the routes of the changed nets as in the first round;
+  then ``check_antennas`` again. The diode stage (``flow/stages/diodes.tcl``,
+  ``make diodes``, ``5_diodes.odb``) gives the nets that still break the rule
+  the same diodes and routes them once more, in a session of its own: in the
+  round's own session the detailed router, which keeps the pin access of its
+  first run, stopped on a diode added after it (DRT-1231).
+
+The AHB tree is left 2.5 ns shorter than the core tree, though sign-off's
+shift mode, in which one scan clock drives both, wants every port register
+within 1.2 ns of the mean. A chain of 25 buffers at the AHB tree's root,
+tried on the fifth pass, brought the AHB registers' mean to the core's, but
+``pwr_iso_en``'s functional budget counts from the AHB registers' mean
+arrival (a 5.0 ns input delay and the 7.3 ns bound to the core's
+synchroniser) and had 0.03 ns to spare, so setup there fell to -3.19 ns. The
+core tree has to become shorter instead (``signoff/pending``).
 
 Final stage
 ~~~~~~~~~~~
 
-The final stage reads ``5_eco.odb`` and fills the rows with
+The final stage reads ``5_diodes.odb`` and fills the rows with
 ``sg13g2_fill_1`` to ``fill_8`` only,
 since the kit's decap cells break Metal1 spacing (M1.b) next to routed wires.
 Supplies are connected again by script, and the database, the DEF and the

@@ -46,8 +46,8 @@ proc changed_nets {snapshot terminals} {
 # buffer beside it, which takes over all its loads. The repair's own rebuffering gave up on such nets
 # (RSZ-0075, makeBufferedNet failed): on the fourth pass, lane 2's idle detection (nor4_2 and nor3_2
 # into 160 and 167 fF, slews of 2.1 and 1.6 ns) stayed the worst setup path through 200 iterations
-proc buffer_slow_drivers {path_count slew_limit cap_limit buffer_cell} {
-  # limits in the reports' units: ns and pF
+proc buffer_slow_drivers {path_count slew_limit cap_limit buffer_cell {prefix eco_drive}} {
+  # limits in the reports' units: ns and pF; a later round names its buffers by its own prefix
   set block [ord::get_db_block]
   sta::redirect_string_begin
   report_checks -path_delay max -group_path_count $path_count -endpoint_path_count 1 -slack_max 0 \
@@ -90,8 +90,8 @@ proc buffer_slow_drivers {path_count slew_limit cap_limit buffer_cell} {
       utl::error FLW 107 "no timing net for [$net getName]"
     }
     # without names the command crashes (signal 11 in makeNewName)
-    insert_buffer -net $sta_net -buffer_cell $buffer_cell -buffer_name eco_drive_$inserted \
-      -net_name eco_drive_net_$inserted \
+    insert_buffer -net $sta_net -buffer_cell $buffer_cell -buffer_name ${prefix}_$inserted \
+      -net_name ${prefix}_net_$inserted \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr inserted
     utl::info FLW 106 "buffered $pin ([lindex $figures 2], [lindex $figures 0] pF, slew [lindex $figures 1] ns)"
