@@ -915,6 +915,10 @@ items that sign-off found open after the first round on the fifth pass
   ``buf_8`` beside them: lane 1's output FIFO gate stood 0.2 pF of wire from
   its buffer (1.28 ns of slew, 1.04 ns of delay), which put its 35 port
   registers 0.78 ns after the core clock's mean (0.5 ns at most).
+- Each buffer that the round inserts with ``insert_buffer`` is then placed
+  where it is meant to stand (``place_at``): the command did not keep its
+  ``-location``, and on the fifth pass's run lane 1's output FIFO gate got
+  its buffer beside the far end of its 0.19 pF wire (``runs/12``).
 - Clock sink slew on the extraction: register clock pins over 0.19 ns at the
   slow corner get a ``buf_4`` at the centre of each group of them within
   60 um (sign-off allows 150 ps at the typical corner; far sinks saw 0.69 to

@@ -219,3 +219,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - 0 router violations (detailed route and ECO); DRC and LVS clean
      - 1,009,496 (placed cells, sign-off's figure)
      - :doc:`11_fifth_pass`
+   * - 21 second ECO round and diode stage on the fifth pass
+     - e474ab2 RTL; flow 21d0139 (extraction, second ECO round, diode stage, final)
+     - final (GDS), whole ``signoff run``
+     - -0.530 (func and iso, sign-off and flow, extracted; -0.489 before the round, -0.070 on its estimates)
+     - -2.45 (func, sign-off)
+     - func -0.048 (fast corner, 7 endpoints); shift: output hold and removal met, -0.099 on ``pwr_iso_en``
+     - 0
+     - 0 router violations; DRC and LVS clean; 18 antenna nets (260 before)
+     - 1,017,250 (placed cells, sign-off's figure)
+     - :doc:`12_second_eco`

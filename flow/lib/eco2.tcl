@@ -57,6 +57,14 @@ proc constrain_shift_ports {} {
   utl::info FLW 130 "shift ports held and strobed at [get_full_name $nearest] ([format %.3f $nearest_arrival] ns; the scan clock's mean [format %.3f $mean] ns at the slow corner)"
 }
 
+# a buffer just inserted goes where the caller wants it: insert_buffer does not keep its -location (on
+# the fifth pass lane 1's output FIFO gate got its buffer 197 um away, beside the gate's long wire's far
+# end, and far-sink buffers stood 200 um from their sinks)
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
 # the one cell that a net drives, such as a buffer just inserted on it
 proc sole_load {net} {
   set loads {}
@@ -148,7 +156,9 @@ proc buffer_far_clock_sinks {limit master prefix} {
       insert_buffer -net [timing_net $net] -load_pins $pins -buffer_cell $master \
         -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added \
         -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-      [[lindex $members 0] getNet] setSigType CLOCK
+      set branch [[lindex $members 0] getNet]
+      $branch setSigType CLOCK
+      place_at [[net_driver $branch] getInst] [expr {$x / $count}] [expr {$y / $count}]
       incr added
       incr moved $count
     }
@@ -180,6 +190,8 @@ proc delay_load_pins {pin_names master name} {
   insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $master \
     -buffer_name $name -net_name ${name}_net \
     -location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+  place_at [[net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst] \
+    [expr {$x / $count}] [expr {$y / $count}]
   utl::info FLW 120 "$name ($master) drives $pin_names"
 }
 
@@ -395,6 +407,7 @@ proc buffer_slow_clock_gates {limit master prefix} {
     insert_buffer -net [timing_net $net] -buffer_cell $master -buffer_name ${prefix}_$added \
       -net_name ${prefix}_net_$added -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set buffer [sole_load [$iterm getNet]]
+    place_at $buffer $x $y
     [[$buffer findITerm X] getNet] setSigType CLOCK
     [[$buffer findITerm A] getNet] setSigType CLOCK
     utl::info FLW 129 "[$inst getName]: output slew [format %.3f $slew] ns, buffered by [$buffer getName] ($master)"

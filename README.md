@@ -7,61 +7,61 @@ flat block, `incana_ec`, in IHP SG13G2 at 137 MHz, with 13 SRAM macros, a
 switched power domain for the two enhancement lanes, full scan and an L-shaped
 outline around the motion estimator's reference cache.
 
-![Routed layout of the fifth pass: Metal2 to TopMetal2](runs/11_routed_layout.png)
+![Routed layout after the second ECO round: Metal2 to TopMetal2](runs/12_routed_layout.png)
 
-**Status: not signed off.** The whole `signoff run` of the fifth pass
-(`runs/11_fifth_pass.rst`) ended `SIGNOFF OPEN`, with four checks open and
-every failing item on `signoff/pending` with its reason: slack (setup
--0.49 ns on 30 endpoints, iso -0.37 ns; shift-mode output hold -1.65 ns on
-`hrdata`, removal -0.21 ns on `rst_n`, hold -0.10 ns on `pwr_iso_en`),
-electrical (29 slew and 15 capacitance pins at the slow corner; two SRAM
-data inputs and three SRAM outputs at the typical corner), clocks (port-register skew in
-func and shift, 86 clock pins over 150 ps) and antenna (260 nets).
-Functional hold, output setup, routing, DRC and LVS pass (25 checks pass in all).
-The RTL of commit e474ab2 is frozen (see RTL freeze).
+**Status: not signed off.** The whole `signoff run` after the second ECO
+round and the diode stage (`runs/12_second_eco.rst`, on the fifth pass's
+routes) ended `SIGNOFF OPEN`, with four checks open and every failing item on
+`signoff/pending` with its reason: slack (setup -0.53 ns on 22 endpoints, in
+func and iso; functional hold -0.048 ns on 7 endpoints at the fast corner;
+shift-mode hold -0.10 ns on `pwr_iso_en`), electrical (27 slew and 8
+capacitance pins at the slow corner, most on SRAM pins), clocks (port-register
+skew in func and shift, 19 clock pins over 150 ps) and antenna (18 nets, from
+260). The round closed the shift-mode output hold on `hrdata` (-1.65 ns) and
+the `rst_n` removal (-0.21 ns), and made functional hold fail where it had
+passed. Routing, DRC and LVS pass (25 checks pass in all). The RTL of commit
+e474ab2 is frozen (see RTL freeze).
 
 ## Targets and results
 
 Figures name the commit and the run that made them. Runs of the flow are
 described in `runs/`; sign-off runs are `signoff run signoff/incana_ec.toml`,
-whole or with the `--only` groups given. "Fifth pass" is the RTL of e474ab2
-on the placement of the second full pass, with the clock tree (with the
-balance of the gated branches), global routing and detailed routing stages of
-commit efae057 and the extraction, ECO and final stages of e6fbe2d, built by
-`make` in the project's build with eight threads (`runs/11`); its whole
-sign-off run used the configuration of 571a4a4 (unchanged since) and its
-pending rows, whose reasons were still the fourth pass's; the commit that
-records the run gives them the fifth pass's reasons, for the same four
-checks. Commit 571a4a4 dropped the antenna stage that e6fbe2d had added
-after the ECO (it crashed) and corrected comments in the detailed routing and
-ECO stage scripts, so `make` from it reruns those two stages and the final
-stage once; every other input is the one that ran. "Fourth pass" is
-`runs/10`.
+whole or with the `--only` groups given. "Second ECO round" (`runs/12`) is the
+fifth pass (`runs/11`: the RTL of e474ab2 on the placement of the second full
+pass, with the clock tree, global and detailed routing of efae057 and the
+first ECO round of e6fbe2d) carried on by the stages of commit 21d0139: an
+extraction of the first round's database, the second ECO round, the diode
+stage and the final stage, built by `make` in the project's build with eight
+threads, and signed off whole with the configuration of 21d0139. The commit
+that records it also makes the second round put the buffers that it inserts
+where it means them (`insert_buffer` did not keep its location; see Open), so
+`make` from it reruns the second round and the stages after it; that run's
+result is not in this README. "Fifth pass" figures are `runs/11`.
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Bin rate, slowest lane, workload run | at least 98% | 99.76% | `--only bench`, commit e742a1b (CI) |
-| Bench runs on the RTL | all pass | 10 of 10 | whole run, fifth pass |
-| Bench runs on the routed netlist | all pass | pass (gatesim, 20 of 20) | whole run, fifth pass |
+| Bench runs on the RTL | all pass | 10 of 10 | whole run, second ECO round |
+| Bench runs on the routed netlist | all pass | pass (gatesim, 20 of 20) | whole run, second ECO round |
 | Line and branch coverage | 90% each | 98.9% and 98.5% | `--only coverage`, commit 2b4246e; passes in the whole run |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | `--only mutants`, commit 2b4246e; passes in the whole run |
-| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties); 61,316 placed cells in the routed block of the fifth pass, fill not counted (sign-off's figure) | `make synth`, commit e474ab2; fifth pass |
+| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties); 62,154 placed cells after the second ECO round, fill not counted (sign-off's figure; 61,316 on the fifth pass) | `make synth`, commit e474ab2; second ECO round |
 | Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed on the routed netlist (2,016 shift cycles) | `make place`, commit e474ab2; `make scan-flush` on the fifth pass |
 | Utilization over the L | 52% at RTL freeze | netlist 51.8%, placed 52.2% (outline 2,413.44 x 2,010.96 um) | `make check-targets`, commit e742a1b (CI) |
 | Floorplan and scan targets | all | 15 of 15 pass | `make check-targets`, commit e742a1b (CI) |
-| Setup, func, slow corner | met | -0.489 ns (30 of 16,224 endpoints, 3.48 ns in all), lane 1's binarizer (`bin_word_aux[3]`) to its context selector (`bin_ctx[1]`); outputs met; fourth pass -1.563 ns (139) | whole run, fifth pass |
-| Setup, iso, slow corner | met | -0.372 ns (9 of 6,532 endpoints), `u_lane0.u_binz.index[2]` to the clock gate `u_lane0.g45`; fourth pass -0.748 ns (57) | whole run, fifth pass |
-| Hold, func / iso, every corner | met | met (fourth pass: -0.535 ns func, -0.364 ns iso) | whole run, fifth pass |
-| Shift mode | met | output hold -1.650 ns on `hrdata` (35 outputs); removal -0.209 ns on `rst_n` (2); hold -0.102 ns from `pwr_iso_en` to `u_pwr.u_iso_sync.stage1` (1 endpoint; fourth pass -0.603 ns on 101) | whole run, fifth pass |
-| Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean (1.2 ns in shift) | 86 of 7,617 clock pins over 150 ps (worst 332 ps); clk_core port registers up to 0.79 ns from the mean at the slow corner (35 of 620; fourth pass 1.38 ns, 71); shift: AHB registers 2.35 ns from the scan clock's mean (146 of 4,777) | whole run, fifth pass |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | slow corner: 29 pins over the slew limit (worst 2.97 ns against 2.507 ns), 15 over the capacitance limit (worst 335 fF against 300 fF); typical and fast: `A_DIN[13]` of the two init tables, three `A_DOUT` pins of lane 0's context memory (fourth pass: 80 and 17 at the slow corner) | whole run, fifth pass |
-| Power, peak workload | no limit; feeds the IR check | 55.2 mW (internal 41.1, switching 14.1, leakage 0.016; clock 21.0, sequential 22.5, macros 6.8) over a 404 us workload | whole run, fifth pass |
-| Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.26% / 0.16% / 0.30% (pass) | whole run, fifth pass |
-| Routing (router's checker) | no marker | none: detailed routing reached 0 violations after five iterations, the ECO's route of its 1,064 changed nets after five more, and sign-off's checker finds none | whole run, fifth pass |
-| Antenna | no violation | 260 nets over the ratio (worst cumulative area ratio 1,527 against 200, Metal4 on the net of `u_lane0.u_ofifo.bs_data[9]`'s scan input; the fourth pass's worst was 1,454, not the 290 that its first listed net showed), after jumpers and diodes on the global routes; no repair on the detailed routes (it crashes) | whole run, fifth pass |
-| DRC | clean | clean: 0 markers from 862 rules (front end, back end, wells and the extra rules); density not checked | whole run, fifth pass |
-| LVS | clean | clean: 11 of 11 items (no open, no short, no port fault) | whole run, fifth pass |
-| Scan flush, isolation run, four-state reset runs on the routed netlist | pass | pass (8 chains, 2,016 shift cycles; lane 0 bit-exact, 3,096 always-on sequential cells and every output known, 35 antenna diodes on switched nets passed as no logic load; every control output known) | `make scan-flush iso-sim four-state` and `make four-state GATE_LEVEL=1`, fifth pass |
+| Setup, func, slow corner | met | -0.530 ns (22 of 16,224 endpoints, 2.45 ns in all): the crossing from `u_regs.access_addr[0]` into `u_regs.u_core.access_read_data[5]` (bound at 7.3 ns; +0.087 ns before the round); lane 1's context selector -0.289 ns; outputs met; fifth pass -0.489 ns (30, 3.48 ns) | whole run, second ECO round |
+| Setup, iso, slow corner | met | -0.530 ns (5 of 6,532 endpoints), the same crossing; fifth pass -0.372 ns (9) | whole run, second ECO round |
+| Hold, func / iso, every corner | met | func: -0.048 ns at the fast corner (7 endpoints), -0.034 ns typical (3), -0.002 ns slow (1), `u_sw/u_lane1.u_binz.value[17]` to `bin_word_value[17]`, behind a far-sink clock buffer; iso met (fifth pass: met in both) | whole run, second ECO round |
+| Shift mode | met | hold -0.099 ns from `pwr_iso_en` into `u_pwr.u_iso_sync.stage1` (6 to 9 endpoints by corner); output hold on `hrdata` and `rst_n` removal met (fifth pass -1.650 and -0.209 ns) | whole run, second ECO round |
+| Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean (1.2 ns in shift) | 19 of 7,617 clock pins over 150 ps (worst 277 ps; fifth pass 86, 332 ps); clk_core port registers up to 1.09 ns from the mean at the slow corner (35 of 620, lane 1's output FIFO; fifth pass 0.79 ns); shift: AHB registers 2.32 ns from the scan clock's mean (146 of 4,777) | whole run, second ECO round |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | slow corner: 27 pins over the slew limit (worst `A_DIN[13]` of both init tables, 0.92 ns against 0.595 ns), 8 over the capacitance limit (worst 321 fF against 300 fF); typical and fast: the same data inputs and four `A_DOUT` pins (fifth pass: 29 and 15 at the slow corner) | whole run, second ECO round |
+| Power, peak workload | no limit; feeds the IR check | 55.3 mW (internal 41.2, switching 14.1, leakage 0.016; clock 21.0, sequential 22.5, macros 6.8) over a 404 us workload | whole run, second ECO round |
+| Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.26% / 0.16% / 0.30% (pass) | whole run, second ECO round |
+| Routing (router's checker) | no marker | none: the second round's route of its 930 changed nets and the diode stage's of 37 reached 0 violations after five iterations each, and sign-off's checker finds none | whole run, second ECO round |
+| Antenna | no violation | 18 nets over the ratio (worst cumulative area ratio 453 against 200, `u_sw/scan_branch_503_net`), after diodes beside every gate of each violating net (260 nets, worst 1,527, on the fifth pass; 42 after the second round) | whole run, second ECO round |
+| DRC | clean | clean: 0 markers from 862 rules (front end, back end, wells and the extra rules); density not checked | whole run, second ECO round |
+| LVS | clean | clean: 11 of 11 items (no open, no short, no port fault) | whole run, second ECO round |
+| Scan flush, isolation run, four-state reset runs on the routed netlist | pass | pass (8 chains, 2,016 shift cycles; lane 0 bit-exact, 3,096 always-on sequential cells and every output known, 56 antenna diodes on switched nets passed as loads without an output; every control output known) | `make scan-flush iso-sim four-state` and `make four-state GATE_LEVEL=1`, second ECO round |
 
 ## Closed and open
 
@@ -89,7 +89,8 @@ Closed:
   repair in the functional and shift modes at once, global routing without
   overflow, antenna jumpers and diodes on the global routes, detailed routing
   to zero violations, extraction, an ECO on the extracted parasitics with the
-  changed nets routed again, fill, the GDS and the hand-off views
+  changed nets routed again, a second ECO round on its extraction with
+  antenna diodes and a diode stage, fill, the GDS and the hand-off views
   (`make views`, six sessions; run on the second pass).
 - Legalization after the repairs: each side of the switched region is
   legalized in a pass of its own behind placement blockages; the balanced
@@ -99,43 +100,66 @@ Closed:
   sign-off uses, and checked for annotation; the flow's extracted setup slack
   equals sign-off's (-0.489 ns on the fifth pass; the fourth pass's final
   stage had timed 1,590 drivers without parasitics).
-- Functional hold in every mode and corner (fourth pass -0.535 ns), output
-  setup, and setup down from -1.563 to -0.489 ns (func) and from -0.748 to
-  -0.372 ns (iso).
-- In the whole run of the fifth pass: routing, DRC, LVS, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, lock and goals pass. The run's figures are
-  in `runs/signoff.csv` and its excerpt in `runs/11_signoff.txt`. Scan flush,
-  the isolation run and both four-state runs pass on its netlist.
-- CI (`bash .ci/run` = `make ci`): passed on a clean clone of 571a4a4 (5
-  passed, 0 failed, 33 minutes, beside the sign-off run); the commits after
-  it change the README, the run records, `runs/signoff.csv` and
-  `signoff/pending`.
+- Antenna diodes after detailed routing, placed by the flow itself: a diode
+  beside every gate of each violating net, in the second ECO round and in the
+  diode stage (260 nets over the ratio on the fifth pass, 42 after the round,
+  18 after the stage).
+- The shift mode's port timing in the flow's hold repair: the `hrdata`
+  outputs' hold (-1.65 ns on the fifth pass) and the `rst_n` removal
+  (-0.21 ns) pass.
+- Output setup in every mode, and iso hold in every corner.
+- In the whole run after the second ECO round: routing, DRC, LVS, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, lock and goals pass. The run's figures are
+  in `runs/signoff.csv` and its excerpt in `runs/12_signoff.txt` (the fifth
+  pass's in `runs/11_signoff.txt`). Scan flush, the isolation run and both
+  four-state runs pass on its netlist.
+- CI (`bash .ci/run` = `make ci`): passed on a clean clone of 21d0139 (5
+  passed, 0 failed); the commit after it changes the second round's buffer
+  placement, the README, the run records, `runs/signoff.csv` and
+  `signoff/pending`, none of which CI runs.
 
 Open (each is on `signoff/pending` with its reason):
 
-- Timing (fifth pass, sign-off): setup -0.489 ns at the slow corner (30
-  endpoints, lane 1's binarizer to its context selector; its launch clock,
-  behind lane 1's gate `g40`, arrives 0.54 ns after its capture clock, behind
-  gate `g25`, in the flow's final report) and -0.372 ns in iso
-  (9 endpoints, into the clock gate `u_lane0.g45`). The ECO ran one round,
-  and the nets that it changed were timed on placement estimates until the
-  final extraction. Shift: `hrdata` outputs miss hold by 1.65 ns against the
-  scan clock's mean, since the AHB tree is 2.4 ns shorter than the core tree;
-  lengthening it broke the `pwr_iso_en` bound (tried on the fourth pass), so
-  the core tree (4.1 ns) has to get shorter. `rst_n` removal misses by
-  0.21 ns and `pwr_iso_en` hold by 0.10 ns in shift.
-- Clocks: 86 clock pins over 150 ps at the typical corner (worst 332 ps);
-  clk_core port registers up to 0.79 ns from the mean (limit 0.5 ns);
-  shift: AHB registers 2.35 ns from the scan clock's mean (limit 1.2 ns).
-- Electrical: 29 slew and 15 capacitance pins at the slow corner (worst an
-  `o21ai_1` at 2.97 ns and a delay cell driving 335 fF); the data input 13
-  of both init tables and three outputs of lane 0's context memory at the
-  typical and fast corners. The ECO's electrical repair saw these nets
-  extracted and left them unchanged; a buffer after each such driver, as the
-  ECO already does for slow drivers on failing paths, is the next step.
-- Antennas: 260 nets over the ratio. `repair_antennas` on the detailed
-  routes crashed in its diode placement (signal 11) on the fourth and fifth
-  passes' databases, with the region's fence opened and with the region taken
-  from its group; no repair follows the ECO.
+- Timing (second ECO round, sign-off): setup -0.530 ns at the slow corner in
+  func and iso (22 and 5 endpoints): the crossing from `u_regs.access_addr[0]`
+  into `u_regs.u_core.access_read_data[5]`, bound at 7.3 ns, had +0.087 ns
+  before the round and lost it on a rerouted net (the `nor3_1`
+  `u_regs.g379`, 0.86 to 1.27 ns); lane 1's context selector path went from
+  -0.489 to -0.289 ns (its launch clock, behind gate `g40`, arrives 0.54 ns
+  after its capture clock, behind `g25`). The round's setup repair ended at
+  -0.070 ns on estimates; the nets that it and the diodes changed are timed
+  on estimates until the next extraction. Functional hold, met on the fifth
+  pass, misses by 0.048 ns at the fast corner (7 endpoints) behind one of the
+  round's far-sink clock buffers. Shift: `pwr_iso_en` misses hold by 0.10 ns
+  at the isolation synchroniser; its functional bound (a 5.0 ns input delay
+  against the AHB registers' mean and 7.3 ns to the core's synchroniser)
+  leaves 0.03 ns, so the delay that hold wants breaks setup.
+- Buffer placement in the second round: `insert_buffer` did not keep its
+  `-location`. Lane 1's output FIFO gate got its buffer at the far end of its
+  0.19 pF wire, so its 35 port registers moved from 0.79 to 1.09 ns after the
+  clock's mean, and far-sink buffers stood 200 um from their sinks. The
+  commit that records the run places each inserted buffer itself; its run is
+  not in this README.
+- Clocks: 19 clock pins over 150 ps at the typical corner (worst 277 ps);
+  clk_core port registers up to 1.09 ns from the mean (limit 0.5 ns); shift:
+  AHB registers 2.32 ns from the scan clock's mean (limit 1.2 ns), since the
+  AHB tree is 2.4 ns shorter than the core tree; lengthening the AHB tree
+  breaks the `pwr_iso_en` bound (tried on the fourth pass and again with 25
+  buffers in the second round: -3.19 ns), so the core tree (4.2 ns) has to
+  get shorter.
+- Electrical: 27 slew and 8 capacitance pins at the slow corner, most of
+  them SRAM pins (worst `A_DIN[13]` of both init tables at 0.92 ns against
+  0.595 ns; a register driving 321 fF); at the typical and fast corners the
+  same data inputs and four `A_DOUT` pins.
+- Antennas: 18 nets over the ratio (worst 453). On one that was looked at
+  (`_16239_`), the gate's wire climbs to Metal4 before its diode joins the
+  net, so the diode earns no credit at Metal4; a jumper or a route with the
+  diode below the failing layer is the next step. `repair_antennas` on the
+  detailed routes crashed in its diode placement (signal 11) on the fourth
+  and fifth passes' databases.
+- A third ECO round (sizing for setup, then hold) was tried and is not in the
+  flow: it crashed in its first resize unless `repair_design` ran first, and
+  with `repair_design` it left two switched outputs without a clamp
+  (`runs/12_second_eco.rst`).
 - The antenna repair on the global routes still stops on the pin access of a
   renamed cell (DRT-9419) after inserting its diodes; the legalizer places
   them.
@@ -153,7 +177,7 @@ flag inside the lane was the RTL change that report would have justified. It
 was not made: on the fifth pass a buffer after each of the two weak gates on
 long wires (the ECO's slow-driver buffers) and the balanced tree took that
 path out of the failing set, and the worst setup path is now inside lane 1
-(-0.49 ns). Every path met timing after placement, with
+(-0.49 ns; -0.29 ns after the second ECO round). Every path met timing after placement, with
 ideal clocks (WNS +0.005 ns). The measured areas at freeze (floorplan database of
 e474ab2, scan flops included): standard cells 865,369 um2, SRAM macros
 1,229,863 um2, 2,095,232 um2 in all. At 52% over the L's area (W = 1.2 H,
@@ -168,14 +192,12 @@ changes need a reason from a report, a review or a failing test.
 Known weaknesses: 6,347 of the synthesized instances are tie cells, one for
 each constant SRAM pin or reset pin of a scan flop standing for a flop
 without reset. The clock tree is deep (about 4.3 ns at the slow corner), so
-the 5% derate on its unshared part costs setup and hold margin. The ECO on the
-extracted parasitics runs one round, and the nets that it changes are timed
-on placement estimates until the final extraction. Its electrical repair left
-the worst slew and capacitance misses where they were: those nets
-(`u_sw/u_lane1.g1800`, the delay cell `hold18829`) have the same pins before
-and after it. Antenna repair after
-detailed routing crashes in this OpenROAD (signal 11 in `setDiodeLoc`), so
-260 nets stay over the ratio. A slice count carries no slice number, so after a
+the 5% derate on its unshared part costs setup and hold margin. Each ECO
+round times the nets that it changes on placement estimates until the next
+extraction, and the second round's setup result (-0.070 ns on estimates)
+came out at -0.530 ns extracted. Antenna repair after detailed routing
+crashes in this OpenROAD (signal 11 in `setDiodeLoc`); the flow's own diodes
+leave 18 nets over the ratio. A slice count carries no slice number, so after a
 dropped count a driver that matches counts by order cannot tell which later
 slice a count belongs to (DR-20). No stream from an outside encoder of the
 scalable extension was available; the Annex G rules rest on the standard's
@@ -218,7 +240,7 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `bash .ci/run` | the test command that CI runs: `make ci` |
 | `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, `make unit`, the flow through placement, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make unit` | the model's round trips, the init image against Annex G's tables, and the front-end, back-end and shared-unit benches |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final` | one stage; each stage is redone only when the content of its inputs changes (four threads to placement, eight after); `make route ROUTE_END_ITER=N` ends the detailed router after its iteration N (counted from 0); the fifth pass ran without it, and the router finished after five iterations; `make eco` extracts the routed database and runs the ECO on it |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make eco2`, `make diodes`, `make final` | one stage; each stage is redone only when the content of its inputs changes (four threads to placement, eight after); `make route ROUTE_END_ITER=N` ends the detailed router after its iteration N (counted from 0); the fifth pass ran without it, and the router finished after five iterations; `make eco` extracts the routed database and runs the ECO on it; `make eco2` extracts that and runs the second round; `make diodes` adds diodes for the nets that still break the antenna rule |
 | `make views` | hand-off timing views, one session for each corner and power state |
 | `make signoff` | every stage to GDS, the target check on the final database, the whole `signoff run`, and the project's gate-level checks (scan flush, isolation run, four-state runs) |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
