@@ -918,7 +918,12 @@ items that sign-off found open after the first round on the fifth pass
 - Each buffer that the round inserts with ``insert_buffer`` is then placed
   where it is meant to stand (``place_at``): the command did not keep its
   ``-location``, and on the fifth pass's run lane 1's output FIFO gate got
-  its buffer beside the far end of its 0.19 pF wire (``runs/12``).
+  its buffer beside the far end of its 0.19 pF wire (``runs/12``). The
+  legalizer can still take it there: placed beside that gate, the buffer was
+  legalized 205 um away, at the nearest free site wide enough for a
+  ``buf_8`` (the diamond search's one move), so the gate still drives the
+  wire; letting the neighbours shift, or a narrower buffer, is the next
+  step.
 - Clock sink slew on the extraction: register clock pins over 0.19 ns at the
   slow corner get a ``buf_4`` at the centre of each group of them within
   60 um (sign-off allows 150 ps at the typical corner; far sinks saw 0.69 to

@@ -152,4 +152,9 @@ adding 0.33 ns. The functional hold miss is behind such a buffer too. The
 commit that records this run places each inserted buffer itself
 (``place_at`` in ``flow/lib/eco2.tcl``); in a session on the first round's
 database, the gate then drove 9 fF and its buffer 49 fF on the estimate, and
-the far-sink buffer 3 fF. That change's own run is not part of this record.
+the far-sink buffer 3 fF. In the stage, though, the two-pass legalization
+moved the gate's buffer from the gate's place (1,238.4, 45.4 um) to
+(1,247.0, 241.9 um): the nearest free site wide enough for a ``buf_8`` was
+205 um away (one diamond move, in a session that ran the round's first steps
+and the legalization alone on the first round's database). The change's own
+run is ``runs/13`` in ``runs/runs.rst``.

@@ -229,3 +229,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - 0 router violations; DRC and LVS clean; 18 antenna nets (260 before)
      - 1,017,250 (placed cells, sign-off's figure)
      - :doc:`12_second_eco`
+   * - 22 the same with the second round's buffers placed by the flow
+     - e474ab2 RTL; flow 37b16b6 (second ECO round, diode stage, final)
+     - final (GDS), whole ``signoff run``
+     - -0.535 (func and iso, sign-off; same crossing)
+     - -1.87 (func, sign-off)
+     - func -0.026 (fast corner, 5 endpoints); shift: -0.097 on ``pwr_iso_en``, -0.001 output hold on ``hrdata[3]`` (typical)
+     - 0
+     - 0 router violations; DRC and LVS clean; 17 antenna nets; gate buffer still legalized 205 um away
+     - 1,017,265 (placed cells, sign-off's figure)
+     - :doc:`12_second_eco` (excerpt ``runs/13_signoff.txt``)

@@ -35,8 +35,17 @@ stage and the final stage, built by `make` in the project's build with eight
 threads, and signed off whole with the configuration of 21d0139. The commit
 that records it also makes the second round put the buffers that it inserts
 where it means them (`insert_buffer` did not keep its location; see Open), so
-`make` from it reruns the second round and the stages after it; that run's
-result is not in this README. "Fifth pass" figures are `runs/11`.
+`make` from it reruns the second round and the stages after it. That build
+(37b16b6, signed off whole, `runs/13_signoff.txt`, row 22 of `runs/runs.rst`;
+`runs/signoff.csv` holds its figures) came out close to `runs/12`, since the
+legalization still moved the gate's buffer: setup -0.535 ns (14 endpoints,
+the same crossing), functional hold -0.026 ns at the fast corner (5),
+shift-mode hold -0.097 ns on `pwr_iso_en` and, new, -0.6 ps of output hold
+on `hrdata[3]` at the typical corner; clk_core port registers 1.06 ns from
+the mean, 19 clock pins over 150 ps (worst 256 ps), 25 slew and 7
+capacitance pins at the slow corner, 17 antenna nets; routing, DRC and LVS
+pass, and the gate-level checks pass on its netlist. The table gives
+`runs/12`. "Fifth pass" figures are `runs/11`.
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -106,16 +115,17 @@ Closed:
   18 after the stage).
 - The shift mode's port timing in the flow's hold repair: the `hrdata`
   outputs' hold (-1.65 ns on the fifth pass) and the `rst_n` removal
-  (-0.21 ns) pass.
+  (-0.21 ns) pass in `runs/12`; in the build of 37b16b6 one output,
+  `hrdata[3]`, misses by 0.6 ps at the typical corner.
 - Output setup in every mode, and iso hold in every corner.
 - In the whole run after the second ECO round: routing, DRC, LVS, design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, lock and goals pass. The run's figures are
   in `runs/signoff.csv` and its excerpt in `runs/12_signoff.txt` (the fifth
   pass's in `runs/11_signoff.txt`). Scan flush, the isolation run and both
   four-state runs pass on its netlist.
-- CI (`bash .ci/run` = `make ci`): passed on a clean clone of 21d0139 (5
-  passed, 0 failed); the commit after it changes the second round's buffer
-  placement, the README, the run records, `runs/signoff.csv` and
-  `signoff/pending`, none of which CI runs.
+- CI (`bash .ci/run` = `make ci`): passed on clean clones of 21d0139 and
+  37b16b6 (5 passed, 0 failed each); the commit after 37b16b6 changes the
+  README, the flow notes, the run records, `runs/signoff.csv` and
+  `signoff/pending` only.
 
 Open (each is on `signoff/pending` with its reason):
 
@@ -133,12 +143,14 @@ Open (each is on `signoff/pending` with its reason):
   at the isolation synchroniser; its functional bound (a 5.0 ns input delay
   against the AHB registers' mean and 7.3 ns to the core's synchroniser)
   leaves 0.03 ns, so the delay that hold wants breaks setup.
-- Buffer placement in the second round: `insert_buffer` did not keep its
-  `-location`. Lane 1's output FIFO gate got its buffer at the far end of its
-  0.19 pF wire, so its 35 port registers moved from 0.79 to 1.09 ns after the
-  clock's mean, and far-sink buffers stood 200 um from their sinks. The
-  commit that records the run places each inserted buffer itself; its run is
-  not in this README.
+- Buffer placement in the second round: lane 1's output FIFO gate got its
+  buffer at the far end of its 0.19 pF wire, so its 35 port registers moved
+  from 0.79 to 1.09 ns after the clock's mean, and far-sink buffers stood
+  200 um from their sinks. `insert_buffer` does not keep its `-location`,
+  and 37b16b6 places each inserted buffer itself, but the legalization then
+  moves the gate's buffer 205 um, to the nearest free site wide enough for a
+  `buf_8`; letting the neighbours shift, or a narrower buffer, is the next
+  step.
 - Clocks: 19 clock pins over 150 ps at the typical corner (worst 277 ps);
   clk_core port registers up to 1.09 ns from the mean (limit 0.5 ns); shift:
   AHB registers 2.32 ns from the scan clock's mean (limit 1.2 ns), since the
