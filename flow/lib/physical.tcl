@@ -252,3 +252,108 @@ proc report_clock_slack {corner file} {
   }
   close $out
 }
+
+# mirroring for wire length
+# OpenROAD's optimize_mirroring orders its nets by walking a hash map keyed by their addresses and
+# sorting that list by length without a tie-break, so two runs of one stage on one database may mirror
+# different cells: one clean-checkout build mirrored one cell fewer than the build it repeated, and
+# every stage after placement then differed. This pass takes the same steps in a fixed order: nets by
+# falling half-perimeter, ties by database id; cells once each, in that order, if one of their pins'
+# mean points lies on an edge of the net's box; a cell is mirrored about its vertical axis only if
+# that shortens the summed half-perimeter of its nets (the tool's pass also keeps mirrors that change
+# nothing). Supply, special and clock-sized nets (over 100 pins) are neither counted nor followed
+proc net_box_length {net} {
+  set box [$net getTermBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[$box dx] + [$box dy]}]]
+}
+
+proc mirrored_orient {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270} $orient]
+}
+
+proc mirror_for_wirelength {} {
+  set block [ord::get_db_block]
+  # the nets that count, with their boxes
+  set order {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 100 || [llength $iterms] == 0} {
+      continue
+    }
+    set id [$net getId]
+    set box($id) [net_box_length $net]
+    lappend order [list $id [lindex $box($id) 4]]
+  }
+  # Tcl's lsort is stable: equal lengths keep ascending id order
+  set order [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $order]]
+
+  # candidates: movable core cells with a pin on an edge of one of their nets' boxes
+  set candidates {}
+  foreach item $order {
+    set id [lindex $item 0]
+    lassign $box($id) x0 y0 x1 y1
+    foreach iterm [[odb::dbNet_getNet $block $id] getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists seen([$inst getId])] || [$inst isFixed] || ![$inst isCore]} {
+        continue
+      }
+      # the box is made of the pins' mean shape points, as getTermBBox makes it
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == $x0 || $x == $x1 || $y == $y0 || $y == $y1)} {
+        set seen([$inst getId]) 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  set before_total 0
+  foreach id [array names box] {
+    incr before_total [lindex $box($id) 4]
+  }
+  set mirrored 0
+  foreach inst $candidates {
+    set ids {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [info exists box([$net getId])]} {
+        lappend ids [$net getId]
+      }
+    }
+    if {![llength $ids]} {
+      continue
+    }
+    set before 0
+    foreach id $ids {
+      incr before [lindex $box($id) 4]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [mirrored_orient $orient]
+    set after 0
+    foreach id [lsort -unique -integer $ids] {
+      set new($id) [net_box_length [odb::dbNet_getNet $block $id]]
+    }
+    foreach id $ids {
+      incr after [lindex $new($id) 4]
+    }
+    if {$after < $before} {
+      incr mirrored
+      foreach id [array names new] {
+        set box($id) $new($id)
+      }
+    } else {
+      $inst setLocationOrient $orient
+    }
+    array unset new
+  }
+  set after_total 0
+  foreach id [array names box] {
+    incr after_total [lindex $box($id) 4]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  utl::info FLW 280 [format "mirrored %d of %d candidate cells; half-perimeter of the counted nets %.1f to %.1f um" \
+    $mirrored [llength $candidates] [expr {double($before_total) / $dbu}] [expr {double($after_total) / $dbu}]]
+  return $mirrored
+}

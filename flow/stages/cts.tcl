@@ -65,7 +65,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # legal placement of the repair's cells
 settle_region_cells
 legalize_changed_cells $placed $legalize_window
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 
 # reports

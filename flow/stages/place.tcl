@@ -56,7 +56,7 @@ utl::info FLW 70 "[claim_new_cells] new cells join $switched_instance"
 join_switched_group
 connect_supplies
 detailed_placement -max_displacement {1000 500}
-optimize_mirroring
+mirror_for_wirelength
 check_placement -verbose
 
 # reports
