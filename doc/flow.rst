@@ -100,6 +100,28 @@ the later stages read, so that a change there does not redo placement. The stamp
 changes, so ``make`` sees a newer stamp only then. A ``build/`` folder can
 therefore be reused across checkouts and edits that change nothing.
 
+A stage must also give the same database from the same inputs, since the
+closing stage's edits name cells and nets that the stages before it made.
+OpenROAD's ``optimize_mirroring`` did not: it orders its nets by walking a
+hash map keyed by their memory addresses and sorts them by length with no
+tie-break, so the order, and with it the cells it mirrors, follows where the
+nets happen to lie in memory. A clean-checkout build of commit 77d5c72
+mirrored one cell fewer in placement than the build it repeated
+(``u_sw/u_lane2.u_pack.sq_queue[46]``, R180 against MX), and every stage
+after it then differed: global routing at -1.382 ns against -1.166 ns, and
+a named edit of the closing stage found no such cell. Placement and the
+clock tree stage therefore mirror with ``mirror_for_wirelength``
+(``flow/lib/physical.tcl``), which takes the tool's steps in a fixed order
+(nets by falling half-perimeter, ties by database id) and keeps a mirror only
+where it shortens the cell's nets; the tool's pass also keeps mirrors that
+change nothing. From commit 0d244ba on, two builds from empty folders at
+the same time, one of them in a clean checkout, gave byte-identical
+placement and clock tree databases, the same cells, connections, routing
+guides and pin access points after global routing, and the same DEF after
+detailed routing and after both post-route rounds; those stages' ``.odb``
+files differ in a few hundred bytes that neither comparison holds, and the
+rounds' SPEF files only in their date line.
+
 Flow library
 ------------
 

@@ -55,6 +55,9 @@ proc buffer_clock_pins {pin_names prefix reach {delay_stages {}}} {
 # a buffer in front of the given load pins (timing pins of one net), in the nearest gap to their centre
 # or to the given point (database units); a resizer edit. Returns the cell
 proc buffer_load_pins {pins master name reach {at ""}} {
+  if {![llength $pins]} {
+    utl::error FLW 268 "$name: no load pins"
+  }
   set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x 0
