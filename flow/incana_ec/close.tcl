@@ -22,6 +22,18 @@ proc block_close_edits {} {
   # electrical, capacitance at the slow corner: u_lane0.u_ofifo.u_ram.u_macro/A_DOUT[28] at 64.74 fF
   # against the SRAM view's 64 fF (sign-off, last post-route round): a buffer beside the SRAM's pin
   lappend cells [buffer_after_driver {u_lane0.u_ofifo.u_ram.u_macro/A_DOUT[28]} sg13g2_buf_4 close_elec_sram 40]
+  # and the build of the edits below (commit 0252ecf): its sign-off run found
+  # u_lane0.u_ctx.u_ram.u_macro/A_DOUT[30] at 64.02 fF, and the flow's extraction of its final database
+  # gives the same figure there and three more SRAM outputs over 60 fF (94% of the limit), each a long
+  # wire that a later reroute can lengthen: u_sw/u_lane1.u_nbr.u_ram.u_macro/A_DOUT[48] 63.89 fF,
+  # u_sw/u_lane1.u_ofifo.u_ram.u_macro/A_DOUT[20] 62.03 fF and u_lane0.u_ctx.u_ram.u_macro/A_DOUT[0]
+  # 60.97 fF. A buffer beside each pin
+  set index 1
+  foreach pin {u_lane0.u_ctx.u_ram.u_macro/A_DOUT[30] u_sw/u_lane1.u_nbr.u_ram.u_macro/A_DOUT[48]
+               u_sw/u_lane1.u_ofifo.u_ram.u_macro/A_DOUT[20] u_lane0.u_ctx.u_ram.u_macro/A_DOUT[0]} {
+    lappend cells [buffer_after_driver $pin sg13g2_buf_4 close_elec_sram$index 40]
+    incr index
+  }
 
   # clocks, slew at the typical corner, over 150 ps (9 pins in sign-off, the same 9 in the extraction):
   # leaf nets whose driver stands far from some of its registers. Each group of one leaf net gets a
