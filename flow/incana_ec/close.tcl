@@ -119,10 +119,17 @@ proc block_close_edits {} {
   # wire19064 (buf_4, 0.405 ns into 249 fF)
   replace_cell [get_cells wire19064] sg13g2_buf_8
   utl::info FLW 266 "wire19064 resized to sg13g2_buf_8"
-  # the second trial, with the three edits above: setup -0.003 ns at u_sw/u_lane1.u_sel.sel_row[33],
-  # from u_sw/u_lane1.u_ctx.ctx_index[6], whose slowest stage is u_sw/u_lane1.g6570 (nand3_1, 0.425 ns
-  # into 30 fF)
+  # the second trial, with the three edits above and the scan inputs' delay cells below: setup
+  # -0.003 ns at u_sw/u_lane1.u_sel.sel_row[33], from u_sw/u_lane1.u_ctx.ctx_index[6], whose slowest
+  # stage is u_sw/u_lane1.g6570 (nand3_1, 0.425 ns into 30 fF)
   lappend cells [buffer_after_driver u_sw/u_lane1.g6570/Y sg13g2_buf_4 close_setup_g6570 40]
+  # the build with the SRAM buffers above (commit faa0c0d), on its edits session's extraction: setup
+  # -0.094 ns at u_sw/u_lane1.u_sel.sel_row[12], from u_sw/u_lane1.u_ctx.ctx_index[5], through
+  # u_sw/u_lane1.g7204 (o21ai_1, 0.507 ns into 35 fF) and u_sw/u_lane1.g6165 (a22oi_1, 0.444 ns into
+  # 36 fF, the register's D, 25 fF before), once the legalizer had moved cells round the region's new
+  # buffers. A buffer beside each
+  lappend cells [buffer_after_driver u_sw/u_lane1.g7204/Y sg13g2_buf_4 close_setup_g7204 40]
+  lappend cells [buffer_after_driver u_sw/u_lane1.g6165/Y sg13g2_buf_4 close_setup_g6165 40]
   # and the later bin_ctx clocks' cost at the scan inputs: hold at SCD of bits 5 to 8 at 0.016 to
   # 0.049 ns (fast corner), from the chain's previous flops. A delay cell in front of each; a scan input
   # is timed only in the shift mode, at the scan clock's period
@@ -130,8 +137,13 @@ proc block_close_edits {} {
     lappend cells [buffer_load_pins [get_pins "u_sw/u_lane1.u_ctxsel.bin_ctx\\\[$bit\\\]\$_DFF_PN0_/SCD"] \
       sg13g2_dlygate4sd1_1 close_hold_scd$bit 40]
   }
-  # the same for the binarizer's bin_word_value[23] behind its new clock buffer: hold at SCD -0.000 ns
-  # in the second trial (fast corner)
+  # hold, shift mode at the fast corner, +0.0016 ns in the sign-off run of commit 0252ecf's build: the
+  # initializer's u_init.pin_addr[6], from the AHB side's u_regs.access_addr[7] through hold buffer
+  # hold19374 and u_init.g328; that branch has 5.36 ns to spare in func (its maximum delay) and 37 ns in
+  # shift. A delay cell in front of g328
+  lappend cells [buffer_load_pins [get_pins u_init.g328/A] sg13g2_dlygate4sd1_1 close_hold_pin_addr 40]
+  # and a delay cell at the scan input of the binarizer's bin_word_value[23], behind its new clock
+  # buffer: hold at SCD -0.000 ns in the second trial (fast corner)
   lappend cells [buffer_load_pins [get_pins {u_sw/u_lane1.u_binz.bin_word_value\[23\]$_DFF_PN0_/SCD}] \
     sg13g2_dlygate4sd1_1 close_hold_scd_bwv 40]
   return $cells
