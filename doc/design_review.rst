@@ -78,13 +78,13 @@ passed, and on which commit.
        isolated; bounded by set_max_delay
      - bench ``test=isolation`` and ``test=ahb_reset``; the gate-level
        isolation run
-     - bench passed (4095daa); isolation run passed on the synthesized netlist, on the fourth ECO round's routed netlist (runs/15) and on the signed-off build's final netlist (8dc6fc5, runs/17), whose sign-off run also passes the ``pwr_iso_en`` bound; closed
+     - bench passed (4095daa); isolation run passed on the synthesized netlist, on the fourth ECO round's routed netlist (runs/15) and on the signed-off builds' final netlists (8dc6fc5, runs/17; 99a56f5, release 1.1, runs/18), whose sign-off runs also pass the ``pwr_iso_en`` bound; closed
    * - DR-09
      - stitched switched-region scan outputs bypass the clamps
      - medium
      - ``u_sw`` scan ports, each scan-out through a clamp open in test mode
      - gate-level isolation run; chain flush run
-     - chain flush passed on the placed netlist (ea53d38), on the fourth ECO round's routed netlist (runs/15) and on the signed-off build's final netlist (8 chains, 2,016 shift cycles; 8dc6fc5, runs/17); closed
+     - chain flush passed on the placed netlist (ea53d38), on the fourth ECO round's routed netlist (runs/15) and on the signed-off builds' final netlists (8 chains, 2,016 shift cycles; 8dc6fc5, runs/17; 99a56f5, runs/18); closed
    * - DR-10
      - a short slice shortly after another overwrites a single count
        register
@@ -105,7 +105,7 @@ passed, and on which commit.
      - select stage ahead of the coder; next state and rLPS row looked up in
        parallel
      - placed timing at the slow corner, coder path reported
-     - coder loop met at placement, worst +0.07 ns on lane 2's low register and +0.87 ns on range (ed5f930); at the signed-off build clk_core's setup is met at every endpoint (+0.021 ns; lane 2's ``u_bac.low_q[7]`` needed two fanout buffers resized in the closing stage, 8dc6fc5, runs/17); closed
+     - coder loop met at placement, worst +0.07 ns on lane 2's low register and +0.87 ns on range (ed5f930); at the signed-off build clk_core's setup is met at every endpoint (+0.021 ns; lane 2's ``u_bac.low_q[7]`` needed two fanout buffers resized in the closing stage, 8dc6fc5, runs/17; on release 1.1's build +0.040 ns, with ``u_sw/fanout14693`` resized, 99a56f5, runs/18); closed
    * - DR-13
      - the estimated flop split makes no 4 + 4 or 3 + 5 chain split within
        10%

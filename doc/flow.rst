@@ -974,8 +974,14 @@ round count and one stamp for its whole chain. Its sessions:
   it, puts every new or resized cell into the nearest gap and routes the
   changed nets. The edits are resizer edits: a buffer after a named driver,
   beside it (``buffer_after_driver``); a buffer in front of named register
-  clock pins of one leaf net, at their centre (``buffer_clock_pins``); a
-  resize (``replace_cell``).
+  clock pins of one leaf net, at their centre, with delay stages in front
+  of it where named (``buffer_clock_pins``); a buffer or delay cell in front
+  of named load pins, such as a scan input or a reset pin
+  (``buffer_load_pins``, which stops on an empty pin list); a resize
+  (``replace_cell``). The edits name cells and pins of one chain: since the
+  stages before them are repeatable they hold for every build of the same
+  commit, and any change before the closing stage needs them read again
+  off its own reports, as the repeatable chain's did (``runs/18``).
 - ``flow/stages/extract.tcl`` extracts that database.
 - ``FLOW_STEP=repairs`` (``5_close_repaired.odb``) repairs slew and
   capacitance as a post-route round does, and hold where the extraction

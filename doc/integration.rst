@@ -20,9 +20,13 @@ The repository holds two layouts of the same RTL (commit e474ab2, frozen).
 * The current flow, run as the sixth pass (:doc:`../runs/16_sixth_pass`), moves
   ``clk`` to the south edge and builds the clock tree again; its closing stage
   (:doc:`../runs/17_closing_stage`) brought the fourth build of that stage
-  (flow commit 8dc6fc5, release 1.0, :doc:`release_notes`) to ``SIGNOFF
-  PASS``. The hand-off views are made from that build's final database by
-  ``make views``.
+  (flow commit 8dc6fc5, release 1.0) to ``SIGNOFF PASS``. Since a clean
+  checkout did not rebuild release 1.0, the flow now mirrors cells in a
+  fixed order, and the closing stage's third build on that repeatable chain
+  (flow commit 99a56f5, release 1.1, :doc:`../runs/18_repeatable_chain`,
+  :doc:`release_notes`) is signed off. The hand-off views are made from
+  release 1.1's final database by ``make views``. Floorplan, pins, taps and
+  port budgets are the same in both releases.
 
 The outline, the supply taps, the port budgets, the registers and the power
 sequence are the same for both. The pin positions below are those of the
@@ -161,10 +165,12 @@ through the tree. The figures recorded so far:
        1.392 always-on, 1.098 switched
      - 1.497 slow, 0.720 fast
 
-The signed-off build (release 1.0, flow commit 8dc6fc5, whole sign-off run,
-func mode): clk_core mean 2.161 / 1.373 / 0.927 ns and clk_ahb mean 1.353 /
-0.854 / 0.578 ns at the slow, typical and fast corners; clk_core's port
-registers lie within 0.456 ns of their mean at the slow corner.
+Release 1.1's build (flow commit 99a56f5, whole sign-off run, func mode):
+clk_core mean 2.203 / 1.396 / 0.942 ns and clk_ahb mean 1.352 / 0.855 /
+0.579 ns at the slow, typical and fast corners; clk_core's port registers lie
+within 0.491 ns of their mean at the slow corner (0.5 ns allowed). Release
+1.0's build (8dc6fc5) gave 2.161 / 1.373 / 0.927 ns, 1.353 / 0.854 / 0.578 ns
+and 0.456 ns.
 
 Resets, both active low:
 
@@ -453,9 +459,12 @@ The longest chain is 1.099 times the shortest. The first and last flop of
 each chain, with its length and lockup count, are written by the placement
 stage (``make place``) to its chain report, ``reports/scan_chains.rpt``.
 ``make scan-flush`` checks the netlist against that report. The hand-off
-views do not include the report; a copy of the signed-off build's, with each
-chain's first and last flop, is in ``runs/17_final_reports.txt``, beside its
-utilization and clock tree reports. The lengths above are that build's.
+views do not include the report; a copy of release 1.1's, with each chain's
+first and last flop, is in ``runs/18_final_reports.txt``, beside its
+utilization and clock tree reports (release 1.0's in
+``runs/17_final_reports.txt``; the chains are the same in both, since the
+stitch comes before the mirroring pass). The lengths above are those
+builds'.
 
 Shift settings: ``scan_en`` and ``test_mode`` at 1 (``test_mode`` opens every
 clamp and bypasses the reset synchronizers, and ``scan_en`` keeps the region's
@@ -469,7 +478,7 @@ gate-level scan check tests shift only, not capture (:doc:`verification`,
 Known weaknesses
 ----------------
 
-The block is signed off (``SIGNOFF PASS``, release 1.0, :doc:`release_notes`)
+The block is signed off (``SIGNOFF PASS``, release 1.1, :doc:`release_notes`)
 and ``signoff/pending`` is empty. The weaknesses below are those of the review
 table (:doc:`design_review`) and the project README's "Closed and open" and
 "Known weaknesses" paragraphs.
@@ -483,20 +492,27 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
      - A slice byte count carries no slice number. After a dropped count, a
        driver that matches counts to slices by order cannot tell which slice
        a later count belongs to; it sees only the sticky ``SLICESn[31]``.
-   * - timing margins (release 1.0)
-     - The signed-off build passes with thin margins: setup +0.021 ns in func
-       and iso at the slow corner, eight endpoints within 0.03 ns; shift hold
-       +0.008 ns at the fast corner; the SRAM output
-       ``u_lane0.u_ctx.u_ram.u_macro/A_DOUT[1]`` at 63.11 fF against 64 fF;
-       the slew at ``u_sw/ANTENNA_95/A`` at 2.496 ns against 2.507 ns. Lane
-       1's binarizer into its context selector is met through later capture
-       clocks on ``bin_ctx`` (:doc:`../runs/17_closing_stage`).
+   * - timing margins (release 1.1)
+     - The signed-off build passes with thin margins: setup +0.040 ns in func
+       and +0.047 ns in iso at the slow corner; hold +0.010 ns in every mode
+       at the fast corner (into SRAM ``u_lane0.u_nbr.u_ram.u_macro`` from
+       ``u_lane0.u_ctxsel.mb_class[1]``; the next endpoint at +0.045 ns); clk_core's port
+       registers within 0.491 ns of their mean against 0.5 ns in func at the
+       slow corner (``u_lane0.u_ofifo.bs_data[10]`` at 2.694 ns against a
+       mean of 2.203 ns), so the parent's port budgets have 9 ps of that
+       spread left; the slew at ``u_init.u_tab0.u_macro/A_DIN[44]`` at
+       0.5943 ns against 0.5952 ns and the load of ``u_init.g40/Y`` at
+       296.9 fF against 300 fF, both at the slow corner; the worst clock pin
+       at 144.8 ps against 150 ps. Lane 1's binarizer into its context
+       selector is met through later capture clocks on ``bin_ctx``
+       (:doc:`../runs/18_repeatable_chain`).
    * - DR-21, DR-22, DR-25, DR-26
-     - Closed at the signed-off build: no clock pin over 150 ps (worst
-       121.6 ps), the port registers within 0.5 ns of their mean in every
-       mode (0.82 ns of 1.2 ns in shift), the ``pwr_iso_en`` bound and hold
-       met, 0 antenna nets. The closing stage has no setup repair, since
-       OpenROAD's crashed in it; its setup edits are named for this build.
+     - Closed at the signed-off builds: no clock pin over 150 ps (worst
+       144.8 ps in release 1.1), the port registers within 0.5 ns of their
+       mean in every mode (0.926 ns of 1.2 ns in shift), the ``pwr_iso_en``
+       bound and hold met, 0 antenna nets. The closing stage has no setup
+       repair, since OpenROAD's crashed in it; its setup edits are named for
+       the chain that they were read off.
    * - DR-23
      - The switched region's rows are 63% used against 23% for the always-on
        rows. An upper box failed in three placements.

@@ -1,10 +1,142 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``incana_ec`` is the closing stage's third build on the
+repeatable chain: RTL of commit e474ab2, flow of commit 99a56f5, built by
+``make`` with four threads up to placement and eight from the clock tree on
+(row 33 of ``runs/runs.rst``, :doc:`../runs/18_repeatable_chain`). It
+replaces release 1.0, which a clean checkout did not rebuild.
+
+Sign-off
+~~~~~~~~
+
+- ``signoff run signoff/incana_ec.toml`` on it: ``SIGNOFF PASS incana_ec: 30
+  passed; not applicable: frozen, rebuilt, levels, faults``, with
+  ``signoff/pending`` empty (excerpt ``runs/18_signoff.txt``).
+- ``signoff run signoff/incana_ec.toml --release`` on the same build, the
+  release bars with nothing open: ``SIGNOFF PASS``, release flag set (excerpt
+  ``runs/18_signoff_release.txt``). Its DRC ran without the kit's extra rules
+  ("this is a release of over 10,000 cells") and without density; the SRAM
+  macros are black boxes to DRC and LVS.
+- ``make views``: 16 files, manifest check PASS, verdict PASS recorded.
+- The project's own checks on its final database: ``make check-targets``
+  (15 of 15), scan flush (8 chains, 2,016 shift cycles), the isolation run,
+  the power cycle with all three streams bit-exact, and the four-state reset
+  runs on the RTL and on the gate netlist, all passing.
+
+Figures
+~~~~~~~
+
+At 137 MHz (7.3 ns), slow corner unless named: setup +0.040 ns (func) and
++0.047 ns (iso), hold +0.010 ns in every mode at the fast corner, every clock
+pin at 144.8 ps or less at the typical corner, clk_core port registers within
+0.491 ns of their mean (0.926 ns of 1.2 ns in shift), power 66.64 mW over the
+coding window at the typical corner, static IR drop 0.289% (VDD), 0.176%
+(VDD_EN) and 0.339% (VSS) against 1.6% each, 0 antenna nets, DRC and LVS
+clean, bin rate 99.76% on the slowest lane, 59,538 placed cells and
+1,007,329 um2 of cell area. The README's results table gives each
+requirement beside its figure.
+
+What changed since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Placement and the clock tree stage mirror cells for wire length with
+  ``mirror_for_wirelength`` (``flow/lib/physical.tcl``, commit 0d244ba) in
+  place of OpenROAD's ``optimize_mirroring``, whose order follows the nets'
+  memory addresses; it had mirrored one cell differently in a clean build of
+  release 1.0's records, and every later stage differed. The floorplan,
+  pins, taps, port budgets, scan chains and RTL are unchanged.
+- The closing stage's named edits read again off the new chain's reports
+  (commits 0252ecf, faa0c0d and 99a56f5): clock buffers for seven far
+  register groups, later capture clocks on lane 1's ``bin_ctx``, buffers
+  after eight slow gates, four resized buffers, buffers beside five SRAM
+  outputs, and delay cells for the core reset synchroniser's removal in
+  shift, for five hold paths at scan inputs and for one at a data input.
+  The stage's helper ``buffer_load_pins`` stops on an empty pin list.
+- ``scripts/ir_map.py`` maps of release 1.1's run (``runs/18_ir_*.png``), and
+  its utilization, clock tree and scan chain reports
+  (``runs/18_final_reports.txt``).
+
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean clone, with ``build/`` an empty folder, ran
+9,201 s (2 h 33 min) and ended with every step passing. It gave release
+1.1's final DEF and netlist (same MD5 sums), its GDS apart from the date
+fields, and the same sign-off verdict, check statuses and 102 figures, all
+but the RTL simulation's wall time. The clone was made at 0252ecf and
+fast-forwarded to faa0c0d and 99a56f5 before its closing stage began; those
+commits change only the closing stage's edits file
+(:doc:`../runs/18_repeatable_chain`). The machine ran the working build's
+closing stage, sign-off, release and record runs at the same time. Wall time
+per stage (from the start of ``make`` and the end times of each stage's
+log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Minutes
+   * - synthesis and floorplan
+     - 4
+     - 1.2
+   * - placement
+     - 4
+     - 10.8
+   * - clock tree
+     - 8
+     - 6.9
+   * - global route
+     - 8
+     - 30.0
+   * - detailed route
+     - 8
+     - 29.8
+   * - post-route rounds 1 and 2
+     - 8
+     - 23.9
+   * - closing stage (edits, extraction, repairs, three antenna sessions)
+     - 8
+     - 17.7
+   * - final stage and GDS
+     - 8
+     - 1.3
+   * - ``make check-targets`` and the sign-off run
+     - 8
+     - 28.1
+   * - gate-level checks (scan flush, isolation run, four-state runs,
+       power cycle)
+     - 1
+     - 3.7
+
+The whole fits well inside one working session; global and detailed
+routing are the longest stages.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Thin margins: setup +0.040 ns, hold +0.010 ns (into SRAM
+``u_lane0.u_nbr.u_ram.u_macro`` from ``u_lane0.u_ctxsel.mb_class[1]``),
+clk_core's port registers within 0.491 ns of their mean against 0.5 ns, the
+slew at ``u_init.u_tab0.u_macro/A_DIN[44]`` at 0.5943 ns against 0.5952 ns,
+the load of ``u_init.g40/Y`` at 296.9 fF against 300 fF, and the worst
+clock pin at 144.8 ps against 150 ps. Lane 1's binarizer into its context
+selector is met through later capture clocks; the closing stage has no setup
+repair (OpenROAD's crashed there), and its edits name cells of this chain, so
+any change before the closing stage needs them read again. DR-20 (a slice
+count without a slice number) and DR-23 (the switched region's extension,
+missed in three attempts) stay open. The README lists each.
+
 Release 1.0
 -----------
 
-Release 1.0 of ``incana_ec`` is the closing stage's fourth build: RTL of
+Superseded by release 1.1: no clean checkout rebuilds it (see "Rebuild from
+a clean checkout" below, and :doc:`../runs/18_repeatable_chain`). Release 1.0
+of ``incana_ec`` is the closing stage's fourth build: RTL of
 commit e474ab2, flow of commit 8dc6fc5, built by ``make`` with four threads up
 to placement and eight from the clock tree on (row 30 of ``runs/runs.rst``,
 :doc:`../runs/17_closing_stage`).

@@ -1135,6 +1135,28 @@ netlist reading and compilation, on one thread.
        sequential cells, 7 always-on memories and every output known, all
        three streams bit-exact.
      - 70 s
+   * - ``6_final`` (99a56f5, ``runs/18``, release 1.1)
+     - ``scan-flush``
+     - Pass. 8 chains, 2,016 shift cycles.
+     - not timed
+   * - ``6_final`` (99a56f5, ``runs/18``, release 1.1)
+     - ``iso-sim``
+     - Pass. 315 nets leave ``u_sw``, 299 always-on inputs forced; 953
+       bytes of lane 0 bit-exact, 3,096 always-on sequential cells and
+       every output known; 63 loads without an output (antenna diodes)
+       passed.
+     - not timed
+   * - ``6_final`` (99a56f5, ``runs/18``, release 1.1)
+     - ``four-state``, RTL and ``GATE_LEVEL=1``
+     - Pass, both: every control output known from the reset on, read data
+       known.
+     - not timed
+   * - ``6_final`` (99a56f5, ``runs/18``, release 1.1)
+     - ``power-cycle``
+     - Pass. 297 switched outputs forced while unpowered, 3,096 always-on
+       sequential cells, 7 always-on memories and every output known, all
+       three streams bit-exact.
+     - not timed
 
 Each check was shown once to fail on a broken input.
 
@@ -1183,7 +1205,7 @@ Findings on the placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both findings below were made on the placed database of the table above. The
-final netlists of e6deec5, of the sixth pass's third build and of the signed-off build (8dc6fc5) pass
+final netlists of e6deec5, of the sixth pass's third build and of the signed-off builds (8dc6fc5 and 99a56f5) pass
 ``iso-sim`` and both ``four-state`` runs; the sixth pass's placed database
 was not run through these checks.
 

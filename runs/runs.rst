@@ -327,3 +327,37 @@ columns stay empty until routing. Each run has its own record in this folder.
      - sign-off drc and lvs clean; 0 antenna nets
      - 1,014,253
      - :doc:`17_closing_stage`, ``17_signoff.txt``
+   * - 31 repeatable chain, closing stage with no named edits
+     - e474ab2 RTL; flow 0d244ba, the closing stage's edits file emptied
+       in the working tree (not committed)
+     - whole sign-off run: SIGNOFF FAIL on slack, clocks, electrical and
+       record
+     - -0.617 (8 endpoints, lane 1's ``bin_rule[2]`` into ``bin_ctx``);
+       removal -0.035 in shift
+     - -3.19 (sum of the 8 misses)
+     - -0.035 (removal, shift, fast corner)
+     - 0
+     - sign-off drc and lvs clean; 0 antenna nets
+     - 1,006,684
+     - :doc:`18_repeatable_chain`, ``18_signoff_no_edits.txt``
+   * - 32 repeatable chain, closing stage, first build
+     - e474ab2 RTL; flow 0252ecf
+     - whole sign-off run: SIGNOFF FAIL on electrical only (one SRAM
+       output at 64.02 fF)
+     - +0.039
+     - 0
+     - +0.0016
+     - 0
+     - sign-off drc and lvs clean; 0 antenna nets
+     - 1,007,244
+     - :doc:`18_repeatable_chain`, ``18_signoff_0252ecf.txt``
+   * - 33 repeatable chain, closing stage, third build
+     - e474ab2 RTL; flow 99a56f5
+     - whole sign-off run: SIGNOFF PASS (30 checks pass)
+     - +0.040
+     - 0
+     - +0.010
+     - 0
+     - sign-off drc and lvs clean; 0 antenna nets
+     - 1,007,329
+     - :doc:`18_repeatable_chain`, ``18_signoff.txt``

@@ -2,16 +2,16 @@ name,figure,value
 incana_ec,bench_bin_rate_pct,99.76
 incana_ec,bench_workload_end_ns,402957
 incana_ec,bench_workload_start_ns,115587
-incana_ec,cell_area_um2,1.01944e+06
+incana_ec,cell_area_um2,1.00733e+06
 incana_ec,core_area_um2,4.7195e+06
 incana_ec,die_area_um2,4.85333e+06
 incana_ec,excepted_endpoints,924
 incana_ec,exceptions,13
-incana_ec,hold_slack_ns,0.008181
+incana_ec,hold_slack_ns,0.010061
 incana_ec,max_delays_ns,7.3
 incana_ec,period_ns,7.3
-incana_ec,power_mw,66.4094
-incana_ec,setup_slack_ns,0.021044
+incana_ec,power_mw,66.6411
+incana_ec,setup_slack_ns,0.03975
 incana_ec,synth_cells,51380
 incana_ec,timed_endpoints,49373
-incana_ec,wire_length_um,4.01432e+06
+incana_ec,wire_length_um,3.94216e+06

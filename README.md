@@ -7,18 +7,29 @@ flat block, `incana_ec`, in IHP SG13G2 at 137 MHz, with 13 SRAM macros, a
 switched power domain for the two enhancement lanes, full scan and an L-shaped
 outline around the motion estimator's reference cache.
 
-![Routed layout of the closing stage's fourth build: Metal2 to TopMetal2](runs/17_routed_layout.png)
+![Routed layout of release 1.1: Metal2 to TopMetal2](runs/18_routed_layout.png)
 
-**Status: SIGNOFF PASS.** The last whole `signoff run` is the closing stage's
-fourth build (flow commit 8dc6fc5, RTL e474ab2; `runs/17_closing_stage.rst`,
-excerpt `runs/17_signoff.txt`, row 30 of `runs/runs.rst`). It ended `SIGNOFF
-PASS incana_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`:
-setup +0.021 ns and hold +0.008 ns in every mode and corner, no clock pin
+**Status: SIGNOFF PASS.** The last whole `signoff run` is release 1.1's
+build, the closing stage's third build on the repeatable chain (flow commit
+99a56f5, RTL e474ab2; `runs/18_repeatable_chain.rst`, excerpt
+`runs/18_signoff.txt`, row 33 of `runs/runs.rst`). It ended `SIGNOFF PASS
+incana_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`:
+setup +0.040 ns and hold +0.010 ns in every mode and corner, no clock pin
 over 150 ps, no antenna net, DRC and LVS clean, and `signoff/pending` empty.
-The project's gate-level checks (scan flush, isolation run, power cycle,
-four-state runs) and `make check-targets` pass on its final database. Release 1.0 is this build (see Release).
+The project's gate-level checks and `make check-targets` pass on its final
+database (see Release for which of them have run and where).
 
-The build before it, the sixth pass's fourth build (376b678, row 27,
+Release 1.0 (flow 8dc6fc5, row 30, `runs/17_closing_stage.rst`) was signed
+off too, but a clean checkout did not rebuild it: OpenROAD's
+`optimize_mirroring` orders its work by the nets' memory addresses, so one
+clean build mirrored one cell differently in placement, and every later stage
+and the closing stage's named edits no longer matched. The flow now mirrors
+in a fixed order (`mirror_for_wirelength`, commit 0d244ba); two builds from
+empty folders gave the same databases stage by stage, and the closing
+stage's edits were read again off the new chain's own reports (commits
+0252ecf to 99a56f5, rows 31 to 33).
+
+Before the closing stage, the sixth pass's fourth build (376b678, row 27,
 `runs/16_sixth_pass.rst`), ended `SIGNOFF OPEN` with setup -0.362 ns, 9 clock
 pins over 150 ps, 3 antenna nets and one SRAM output over its capacitance
 limit. The closing stage (`make close`, commits 15e37ca to 8dc6fc5) takes the
@@ -29,12 +40,13 @@ a buffer at the SRAM output), then electrical and hold repair where needed and
 antenna sessions whose diodes may stand on either side of the switched
 region's edge. It has no setup repair: OpenROAD's crashed in it on every
 trial (signal 11). Four builds of the stage took the design from the
-fourth build's figures to the pass (rows 28 to 30).
+fourth build's figures to release 1.0's pass (rows 28 to 30), and three
+more on the repeatable chain to release 1.1's (rows 31 to 33).
 
 The sixth pass carries the fixes of review findings DR-21 to DR-26: the clock
 tree built again as a structure (`clk` on the south edge; clk_core's mean
-register clock 2.16 ns and clk_ahb's 1.35 ns at the slow corner at sign-off,
-against 4.01 and 1.65 ns in `runs/15`), the isolation synchroniser's first
+register clock 2.20 ns and clk_ahb's 1.35 ns at the slow corner at release
+1.1's sign-off, against 4.01 and 1.65 ns in `runs/15`), the isolation synchroniser's first
 stage beside the `pwr_iso_en` pin, the power run over the coding window, one
 post-route stage and a closing stage in place of the four ECO rounds, and
 antenna repair on the global routes. The fourth ECO round's chain (the
@@ -50,37 +62,39 @@ e474ab2 is frozen (see RTL freeze).
 Figures name the commit and the run that made them. Runs of the flow are
 described in `runs/`; sign-off runs are `signoff run signoff/incana_ec.toml`,
 whole or with the `--only` groups given. The table gives the last whole run:
-the closing stage's fourth build (flow commit 8dc6fc5, on the RTL of e474ab2,
-built by `make` in a build folder of its own with eight threads from the
-clock tree on; `runs/17_closing_stage.rst`, excerpt `runs/17_signoff.txt`, row
-30 of `runs/runs.rst`) unless it names another. Before it came the closing
-stage's first and third builds (rows 28 and 29), the sixth pass's fourth build
-(376b678, row 27) and the fourth ECO round (e6deec5, `runs/15`).
+release 1.1's build, the closing stage's third build on the repeatable chain
+(flow commit 99a56f5, on the RTL of e474ab2, built by `make` in a build
+folder of its own with eight threads from the clock tree on;
+`runs/18_repeatable_chain.rst`, excerpt `runs/18_signoff.txt`, row 33 of
+`runs/runs.rst`) unless it names another. Before it came the new chain's
+builds of rows 31 and 32, release 1.0's build (8dc6fc5, row 30), the sixth
+pass's fourth build (376b678, row 27) and the fourth ECO round (e6deec5,
+`runs/15`).
 
 | Target (the specification's) | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Bin rate, slowest lane, workload run | at least 98% | 99.76% | `--only bench`, commit e742a1b (CI) |
-| Bench runs on the RTL | all pass | 10 of 10 | whole run, row 30 |
-| Bench runs on the routed netlist | all pass | pass (gatesim, 20 of 20) | whole run, row 30 |
+| Bin rate, slowest lane, workload run | at least 98% | 99.76% | whole run, row 33 |
+| Bench runs on the RTL | all pass | 10 of 10 | whole run, row 33 |
+| Bench runs on the routed netlist | all pass | pass (gatesim, 20 of 20) | whole run, row 33 |
 | Line and branch coverage | 90% each | 98.9% and 98.5% | `--only coverage`, commit 2b4246e; passes in the whole run |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 (the survivor argued equivalent) | `--only mutants`, commit 2b4246e; passes in the whole run |
-| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,393 synthesized (41,357 logic cells, 3,676 buffers, 6,347 ties); 62,272 placed cells after the fourth ECO round, fill not counted (sign-off's figure; 62,251 after the third, 61,316 on the fifth pass) | `make synth`, commit e474ab2; fourth ECO round |
-| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed on the routed netlist (2,016 shift cycles) | `make place`, commit e474ab2; `make scan-flush` on the fifth pass |
-| Utilization over the L | 52% at RTL freeze | netlist 51.8%, placed 52.2% (outline 2,413.44 x 2,010.96 um) | `make check-targets`, commit e742a1b (CI) |
-| Floorplan and scan targets | all | 15 of 15 pass | `make check-targets`, commit e742a1b (CI) |
-| Setup, func, slow corner | met | +0.021 ns (16,224 endpoints; next endpoints within 0.03 ns, see Known weaknesses); -0.362 ns on row 27 | whole run, row 30 |
-| Setup, iso, slow corner | met | +0.022 ns | whole run, row 30 |
-| Hold, func / iso, every corner | met | met at every corner (func +0.030 ns, iso +0.054 ns, at the fast corner) | whole run, row 30 |
-| Shift mode | met | met: hold +0.008 ns (fast), setup, and port skew (0.82 ns against 1.2 ns) | whole run, row 30 |
-| Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean (1.2 ns in shift) | 0 of 7,617 clock pins over 150 ps (worst 121.6 ps); clk_core port registers within 0.456 ns of their mean in func at the slow corner; 9 pins over on row 27 | whole run, row 30 |
-| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | pass in every mode and corner (worst capacitance 63.11 fF against 64 fF at `u_lane0.u_ctx.u_ram.u_macro/A_DOUT[1]`; one SRAM output over on row 27) | whole run, row 30 |
-| Power, peak workload | no limit; feeds the IR check | 66.41 mW over the coding window, 115.6 to 403.0 us (internal 50.8, switching 15.6, leakage 0.016; clock 22.7, sequential 24.3, macros 12.7) | whole run, row 30 |
-| Static IR drop, VDD / VDD_EN / VSS | 1.6% each (the requirements' 2% at 1.25 times the run's power) | 0.292% / 0.185% / 0.336% (3.50, 2.22 and 4.04 mV); maps `runs/17_ir_VDD.png`, `runs/17_ir_VDD_EN.png`, `runs/17_ir_VSS.png` | whole run, row 30 |
-| Routing (router's checker) | no marker | pass: 0 router violations after every route; sign-off's checker finds no marker | whole run, row 30 |
-| Antenna | no violation | 0 nets (3 on row 27); 49 after detailed routing, 0 on the global routes | whole run, row 30 |
-| DRC | clean | clean (3 of 3 items); density not checked | whole run, row 30 |
-| LVS | clean | clean (11 of 11 items) | whole run, row 30 |
-| Scan flush, isolation run, four-state reset runs on the routed netlist | pass | pass (8 chains, 2,016 shift cycles; lane 0 bit-exact, 3,096 always-on sequential cells and every output known; power cycle with all three streams bit-exact; every control output known from reset) | `make scan-flush iso-sim four-state power-cycle` and `make four-state GATE_LEVEL=1` on row 30's final netlist |
+| Cells (instances) | about 32,000 planned, 64,000 ceiling | 51,380 synthesized (sign-off's count; `make synth`'s report counts 51,393: 41,357 logic cells, 3,676 buffers and 6,347 ties); 59,538 placed cells in the final layout, fill not counted (sign-off's figure) | whole run, row 33 |
+| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed on the routed netlist (2,016 shift cycles) | `make place`, commit e474ab2; `make scan-flush` on row 33's final netlist |
+| Utilization over the L | 52% at RTL freeze | netlist 51.8%, placed 52.2%, final 55.3% with the tree and repairs (outline 2,413.44 x 2,010.96 um) | `make check-targets`, commit e742a1b (CI); `runs/18_final_reports.txt` |
+| Floorplan and scan targets | all | 15 of 15 pass | `make check-targets` on row 33's final database |
+| Setup, func, slow corner | met | +0.040 ns (16,224 endpoints; see Known weaknesses); -0.617 ns on row 31 | whole run, row 33 |
+| Setup, iso, slow corner | met | +0.047 ns | whole run, row 33 |
+| Hold, func / iso, every corner | met | met at every corner (+0.010 ns in each mode at the fast corner) | whole run, row 33 |
+| Shift mode | met | met: hold and removal +0.010 ns or more (fast), setup, and port skew (0.926 ns against 1.2 ns) | whole run, row 33 |
+| Clock slew and port-register skew | 150 ps at typical; 0.5 ns of the mean (1.2 ns in shift) | 0 of 7,617 clock pins over 150 ps (worst 144.8 ps); clk_core port registers within 0.491 ns of their mean in func at the slow corner; 9 pins over on row 31 | whole run, row 33 |
+| Electrical (slew, capacitance, fanout) | Liberty's and the SDC's limits | pass in every mode and corner (worst slew 0.5943 ns against 0.5952 ns at `u_init.u_tab0.u_macro/A_DIN[44]`, worst capacitance 296.9 fF against 300 fF at `u_init.g40/Y`; one SRAM output over on row 32) | whole run, row 33 |
+| Power, peak workload | no limit; feeds the IR check | 66.64 mW over the coding window, 115.6 to 403.0 us (internal 50.8, switching 15.8, leakage 0.016; clock 23.0, sequential 24.3, macros 12.7) | whole run, row 33 |
+| Static IR drop, VDD / VDD_EN / VSS | 1.6% each (the requirements' 2% at 1.25 times the run's power) | 0.289% / 0.176% / 0.339% (3.47, 2.11 and 4.07 mV); maps `runs/18_ir_VDD.png`, `runs/18_ir_VDD_EN.png`, `runs/18_ir_VSS.png` | whole run, row 33 |
+| Routing (router's checker) | no marker | pass: 0 router violations after every route; sign-off's checker finds no marker | whole run, row 33 |
+| Antenna | no violation | 0 nets | whole run, row 33 |
+| DRC | clean | clean (3 of 3 items); density not checked | whole run, row 33 |
+| LVS | clean | clean (11 of 11 items) | whole run, row 33 |
+| Scan flush, isolation run, four-state reset runs, power cycle on the routed netlist | pass | pass (8 chains, 2,016 shift cycles; 315 nets leave `u_sw`, lane 0 bit-exact, 3,096 always-on sequential cells and every output known; power cycle with all three streams bit-exact; every control output known from reset) | `make scan-flush iso-sim four-state power-cycle` and `make four-state GATE_LEVEL=1` on row 33's final netlist |
 
 ## Closed and open
 
@@ -154,13 +168,23 @@ Closed:
   flush, the isolation run and both four-state runs pass on its netlist and
   on the third round's.
 
-- The closing stage (`make close`, `runs/17`): named edits read off the
-  sign-off report, electrical and hold repair where the extraction shows a
-  miss, and antenna sessions with diodes on either side of the region edge.
-  Its fourth build is signed off whole (`SIGNOFF PASS`, row 30), with the
-  gate-level checks and `make check-targets` passing on its final database.
-- The static IR drop maps of VDD, VDD_EN and VSS (`scripts/ir_map.py`,
-  `runs/17_ir_*.png`, from row 30's run).
+- The closing stage (`make close`, `runs/17`, `runs/18`): named edits read
+  off the sign-off report and the flow's extraction, electrical and hold
+  repair where the extraction shows a miss, and antenna sessions with diodes
+  on either side of the region edge. Release 1.0's build (row 30) and release
+  1.1's (row 33) are signed off whole (`SIGNOFF PASS`), with the gate-level
+  checks and `make check-targets` passing on their final databases.
+- A repeatable chain (`runs/18`): placement and the clock tree mirror cells
+  in a fixed order (`mirror_for_wirelength`) in place of OpenROAD's
+  `optimize_mirroring`, whose order follows memory addresses. Two builds from
+  empty folders at commit 0d244ba, one in a clean clone, gave byte-identical
+  placement and clock tree databases, identical global routes (cells, pins,
+  guides, access points) and identical DEF after detailed routing and after
+  both post-route rounds; `make signoff` from a clean checkout rebuilt
+  release 1.1 with the same final DEF, netlist and sign-off figures (see
+  Release).
+- The static IR drop maps of VDD, VDD_EN and VSS (`scripts/ir_map.py`;
+  `runs/18_ir_*.png` from row 33's run, `runs/17_ir_*.png` from row 30's).
 - CI (`bash .ci/run` = `make ci`): passed on clean clones of e6deec5,
   72f2e6c, 3dd139c, a69a143, 6c0f046 and 4cd95dc (5 passed, 0 failed each);
   for the commits after 4cd95dc see Release.
@@ -176,20 +200,22 @@ Open (`signoff/pending` is empty: nothing is open at sign-off):
   `GlobalRouter::addDirtyNet` from a resize) on every trial of the stage, as
   a third post-route round's had in a pin swap and a buffer removal. Its
   setup edits are named in `flow/incana_ec/close.tcl`, each beside the
-  report line that calls for it, so a new RTL or floorplan needs them read
-  again off its own report.
+  report line that calls for it, so a new RTL, floorplan or flow change
+  before the closing stage needs them read again off its own report (as the
+  repeatable chain did, rows 31 to 33).
 - The hand-off views are build output and are not committed; `make views`
   writes them with their manifest.
 
 ## Release
 
-**Release 1.0** is the closing stage's fourth build: RTL e474ab2, flow commit
-8dc6fc5 (row 30 of `runs/runs.rst`); release notes in
-`doc/release_notes.rst`.
+**Release 1.1** is the closing stage's third build on the repeatable chain:
+RTL e474ab2, flow commit 99a56f5 (row 33 of `runs/runs.rst`); release notes
+in `doc/release_notes.rst`. It replaces release 1.0, which no clean checkout
+rebuilt.
 
 - `signoff run signoff/incana_ec.toml --release` on it: `SIGNOFF PASS
   incana_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-  with the report's release flag set (excerpt `runs/17_signoff_release.txt`).
+  with the report's release flag set (excerpt `runs/18_signoff_release.txt`).
   Its DRC notes say what it did not run: the kit's extra rules ("this is a
   release of over 10,000 cells"), density, and the insides of the SRAM
   macros, which are the kit's black boxes; LVS also treats the SRAMs as
@@ -197,32 +223,37 @@ Open (`signoff/pending` is empty: nothing is open at sign-off):
 - `make views` on it: 16 files, `scripts/manifest.py check` PASS, the
   manifest recording the sign-off verdict PASS; the views are build output
   and are not committed.
-- `make signoff` from a clean checkout: run on commit 234877d (the closing
-  stage's first build) with `build/` empty, it took 2 h 15 min to the end of
-  its sign-off run on a shared machine and gave the same verdict and the same
-  102 figures as that build's run (`doc/release_notes.rst` gives the wall
-  time of each stage).
-- **Not reproduced from a clean checkout: the release commit.** `make
-  signoff` in a clean clone of 77d5c72 (release 1.0's records, flow of
-  8dc6fc5), `build/` empty, stopped after 4,935 s in the closing stage's
-  edits session: the named edit `replace_cell u_sw/fanout14694` found no such
-  instance (STA-0125). Its placement and clock tree stages gave the same
-  figures as the other builds (-0.032 and -0.736 ns), but its global routing
-  stage came out at -1.382 ns against -1.166 ns in the signed-off build's
-  chain and in the clean rebuild of 234877d, and its post-route rounds then
-  differed (round 1's extraction -1.475 against -1.687 ns), so the
-  repairs named their buffers differently. The global routing stage did not
-  repeat on that run, though its thread count is pinned; the cause is not
-  found. The closing stage's named edits hold for the database they were
-  read off, so release 1.0 stands on the build in its own folder (row 30),
-  and a rebuild that differs before the closing stage needs its edits read
-  again off its own report.
-- Commit d867fc2 removes the ECO chain; `make final` there rebuilt the
-  post-route, closing and final stages and gave the same final DEF and
-  netlist (same MD5 sums) as the signed-off build (`runs/17`).
-- CI (`bash .ci/run`, CI=true, empty HOME): passed on clean clones of
-  77d5c72 (780 s) and d867fc2 (854 s), 5 passed and 0 failed each; the later
-  commits change only documents and run records.
+- Its figures are recorded in `runs/signoff.csv` (`signoff run --record`
+  with `--only size,routing,power,slack`, then `--only placement`, on the
+  same build: setup, hold, power, wire length and cell area changed).
+- **Rebuilt from a clean checkout.** `make signoff` in a clean clone,
+  with `build/` an empty folder, ran 9,201 s (2 h 33 min) and ended with
+  every step passing: the closing stage's build, `make check-targets` (15
+  of 15), `signoff run` (`SIGNOFF PASS`, 30 passed) and the gate-level
+  checks. Its final DEF and netlist have the signed-off build's MD5 sums,
+  its GDS equals it apart from the date fields, its SPEF apart from the
+  header's date and version lines, and its sign-off run gave the same
+  verdict, the same status for each check and the same 102 figures, all but
+  the RTL simulation's wall time (5.9 s against 5.1 s). The clone was made
+  at 0252ecf and fast-forwarded to faa0c0d and then 99a56f5 while its
+  global routing stage ran, before the closing stage began; those commits
+  change only the closing stage's edits file, so no earlier stage's input
+  differs from a clone of 99a56f5. It shared the machine with the working
+  build's runs; `doc/release_notes.rst` gives the wall time of each stage.
+- CI (`bash .ci/run`, CI=true, empty HOME): passed on a clean clone of
+  99a56f5 (810 s, 5 passed and 0 failed); the later commits change only
+  documents and run records.
+
+**Release 1.0** (flow 8dc6fc5, row 30) passed `signoff run` whole and with
+`--release` (`runs/17_signoff.txt`, `runs/17_signoff_release.txt`), but a
+clean clone of its records (commit 77d5c72) stopped in the closing stage
+after 4,935 s: its placement had mirrored
+`u_sw/u_lane2.u_pack.sq_queue[46]` as MX where the signed-off chain has R180,
+every later stage differed (global routing -1.382 against -1.166 ns), and a
+named edit found no such cell. The cause is OpenROAD's `optimize_mirroring`
+(`runs/18_repeatable_chain.rst`); the flow no longer calls it, so release
+1.0's layout cannot be rebuilt by this flow, and its records stay in
+`runs/17`.
 
 ## RTL freeze
 
@@ -251,16 +282,20 @@ changes need a reason from a report, a review or a failing test.
 
 Known weaknesses: 6,347 of the synthesized instances are tie cells, one for
 each constant SRAM pin or reset pin of a scan flop standing for a flop
-without reset. The signed-off build passes with thin margins (row 30): setup
-+0.021 ns with eight endpoints within 0.03 ns, shift hold +0.008 ns at the
-fast corner, the SRAM output `u_lane0.u_ctx.u_ram.u_macro/A_DOUT[1]` at
-63.11 fF against 64 fF, and the slew at `u_sw/ANTENNA_95/A` at 2.496 ns
-against 2.507 ns; lane 1's binarizer into its context selector runs about
-6.3 ns of logic and is met through later capture clocks on `bin_ctx` bits
-(three `buf_2` stages on bits 4 to 8), and a register stage between the two
-units is the RTL change that the earlier reports would justify (not made).
-Each edit of the closing stage reroutes some neighbouring nets, which moved
-other endpoints by a few picoseconds from build to build (`runs/17`). The
+without reset. Release 1.1's build passes with thin margins (row 33): setup
++0.040 ns (func) and +0.047 ns (iso); hold +0.010 ns in every mode at the
+fast corner, into SRAM `u_lane0.u_nbr.u_ram.u_macro` from
+`u_lane0.u_ctxsel.mb_class[1]`; clk_core's port registers within 0.491 ns
+of their mean against 0.5 ns in func at the slow corner; the slew at
+`u_init.u_tab0.u_macro/A_DIN[44]` at 0.5943 ns against 0.5952 ns; the load
+of `u_init.g40/Y` at 296.9 fF against 300 fF; the worst clock pin at
+144.8 ps against 150 ps. Lane 1's binarizer into its context selector runs
+about 6.3 ns of logic and is met through later capture clocks on `bin_ctx`
+bits (three `buf_2` stages on bits 4 to 9), and a register stage between the
+two units is the RTL change that the reports would justify (not made).
+Each edit of the closing stage reroutes some neighbouring nets and moves
+cells in the crowded region, which moved other endpoints by up to 0.15 ns
+from build to build (`runs/17`, `runs/18`). The
 clock tree's upper levels of lane 1's register tree stand in a row at y 750
 to 815 um, so some leaf buffers get slow edges from long parent wires. A
 slice count carries no slice number, so after a dropped count a driver that
