@@ -31,9 +31,10 @@ Cause: OpenROAD's mirroring pass
 - Placement run twice more on the same floorplan database with address
   randomization off (``setarch -R``, four threads each, in scratch folders)
   gave the clone's database both times (same MD5 sum), not the signed-off
-  one. Four runs of ``optimize_mirroring`` on one database read from disk
-  agreed with one another. The outcome follows the memory layout, not a
-  race between threads.
+  one: with the memory layout fixed the stage repeats, so its outcome
+  follows the layout. (Four runs of ``optimize_mirroring`` alone on one
+  database read from disk, with randomization on, also agreed with one
+  another: the order changes the result only where ties meet.)
 
 Fix: a mirroring pass in a fixed order (commit 0d244ba)
 --------------------------------------------------------
@@ -49,8 +50,9 @@ keeps mirrors that change nothing). Supply, special and clock-sized nets
 database gave the same orientations (five seconds each).
 
 In placement it mirrored 19,883 of 52,583 candidate cells and took the
-counted nets' half-perimeter from 2,880,313 to 2,835,340 um; the tool's pass
-had ended at 2,843,482 um. Placement's slack is unchanged (-0.032 ns); the
+counted nets' half-perimeter from 2,880,313 to 2,835,340 um (the tool's own
+figure, which counts every net, went from 2,888,397 to 2,843,482 um in
+release 1.0's chain). Placement's slack is unchanged (-0.032 ns); the
 clock tree stage mirrored 22,038 cells.
 
 Two builds side by side
@@ -74,7 +76,7 @@ empty folders under ``/var/cache``, ran at the same time on the machine
    * - global route
      - the same cells, masters, places, orientations, net pins, routing
        guides and preferred access points (a dump of each, sorted, no line
-       differs); the ``.odb`` files differ in 756 bytes
+       differs); the ``.odb`` files differ, their sizes by 756 bytes
      - -0.906 (-1.166)
    * - detailed route
      - the same DEF (MD5 ``1dcff91f...``)
@@ -126,9 +128,9 @@ report line that calls for it.
      - Edits
      - Result
    * - first trial
-     - SRAM buffer at ``A_DOUT[28]``; clock buffers for 7 far register groups on 6 leaf nets
-       (write pointer, byte count, lane 2's initializer, ``moved1``, the
-       binarizer's ``bin_word_value``); a delay cell in front of the core
+     - SRAM buffer at ``A_DOUT[28]``; clock buffers for 7 far register
+       groups on 6 leaf nets (write pointer, byte count, lane 2's
+       initializer, ``moved1``, the binarizer's ``bin_word_value``); a delay cell in front of the core
        reset synchroniser's ``RESET_B`` pins; later ``bin_ctx`` clocks (bits
        0 to 3 one buffer, 4 to 9 three buf_2 stages more); buffers after
        ``g5300``, ``g5933`` and ``g7066``; three resized buffers
