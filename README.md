@@ -240,9 +240,9 @@ rebuilt.
   change only the closing stage's edits file, so no earlier stage's input
   differs from a clone of 99a56f5. It shared the machine with the working
   build's runs; `doc/release_notes.rst` gives the wall time of each stage.
-- CI (`bash .ci/run`, CI=true, empty HOME): passed on a clean clone of
-  99a56f5 (810 s, 5 passed and 0 failed); the later commits change only
-  documents and run records.
+- CI (`bash .ci/run`, CI=true, empty HOME): passed on clean clones of
+  99a56f5 (810 s) and c1c8c7d (732 s), 5 passed and 0 failed each; the
+  later commits change only documents.
 
 **Release 1.0** (flow 8dc6fc5, row 30) passed `signoff run` whole and with
 `--release` (`runs/17_signoff.txt`, `runs/17_signoff_release.txt`), but a
