@@ -5,7 +5,9 @@ The plan was reviewed before RTL in three parts: ordinary operation, limits
 and mode changes, and budgets. Each finding below has its failing case, its
 severity, the fix that the plan now carries, and the test or run that covers
 it in this repository. The state column says whether that test or run has
-passed, and on which commit.
+passed, and on which commit. Findings DR-27 to DR-31 concern release 1.1's
+slice-count reads and the slice number that release 1.2 adds. Their fixes
+belong to release 1.2's ECO, which has not run yet, so they are open.
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +80,13 @@ passed, and on which commit.
        isolated; bounded by set_max_delay
      - bench ``test=isolation`` and ``test=ahb_reset``; the gate-level
        isolation run
-     - bench passed (4095daa); isolation run passed on the synthesized netlist, on the fourth ECO round's routed netlist (runs/15) and on the signed-off builds' final netlists (8dc6fc5, runs/17; 99a56f5, release 1.1, runs/18), whose sign-off runs also pass the ``pwr_iso_en`` bound; closed
+     - bench passed (4095daa); isolation run passed on the synthesized netlist, on the fourth ECO round's routed netlist (``runs/15_fourth_eco.rst``) and on the signed-off builds' final netlists (8dc6fc5, ``runs/17_closing_stage.rst``; 99a56f5, release 1.1, ``runs/18_repeatable_chain.rst``), whose sign-off runs also pass the ``pwr_iso_en`` bound; closed
    * - DR-09
      - stitched switched-region scan outputs bypass the clamps
      - medium
      - ``u_sw`` scan ports, each scan-out through a clamp open in test mode
      - gate-level isolation run; chain flush run
-     - chain flush passed on the placed netlist (ea53d38), on the fourth ECO round's routed netlist (runs/15) and on the signed-off builds' final netlists (8 chains, 2,016 shift cycles; 8dc6fc5, runs/17; 99a56f5, runs/18); closed
+     - chain flush passed on the placed netlist (ea53d38), on the fourth ECO round's routed netlist (``runs/15_fourth_eco.rst``) and on the signed-off builds' final netlists (8 chains, 2,016 shift cycles; 8dc6fc5, ``runs/17_closing_stage.rst``; 99a56f5, ``runs/18_repeatable_chain.rst``); closed
    * - DR-10
      - a short slice shortly after another overwrites a single count
        register
@@ -105,7 +107,7 @@ passed, and on which commit.
      - select stage ahead of the coder; next state and rLPS row looked up in
        parallel
      - placed timing at the slow corner, coder path reported
-     - coder loop met at placement, worst +0.07 ns on lane 2's low register and +0.87 ns on range (ed5f930); at the signed-off build clk_core's setup is met at every endpoint (+0.021 ns; lane 2's ``u_bac.low_q[7]`` needed two fanout buffers resized in the closing stage, 8dc6fc5, runs/17; on release 1.1's build +0.040 ns, with ``u_sw/fanout14693`` resized, 99a56f5, runs/18); closed
+     - coder loop met at placement, worst +0.07 ns on lane 2's low register and +0.87 ns on range (ed5f930); at the signed-off build clk_core's setup is met at every endpoint (+0.021 ns; lane 2's ``u_bac.low_q[7]`` needed two fanout buffers resized in the closing stage, 8dc6fc5, ``runs/17_closing_stage.rst``; on release 1.1's build +0.040 ns, with ``u_sw/fanout14693`` resized, 99a56f5, ``runs/18_repeatable_chain.rst``); closed
    * - DR-13
      - the estimated flop split makes no 4 + 4 or 3 + 5 chain split within
        10%
@@ -197,11 +199,13 @@ passed, and on which commit.
        back-end unit test with late reads
      - passed (c5ec42a). Open weakness: an entry carries no slice number, so
        after a drop a driver that matches counts by order cannot tell which
-       later slice a count belongs to; it sees only the sticky flag
+       later slice a count belongs to; it sees only the sticky flag. Release
+       1.2's ECO addresses it with a slice number in each entry (DR-28 to
+       DR-31); open until that ECO is signed off
    * - DR-21
      - the clock tree is too deep for its constraints: clk_core's mean
        insertion was 4.01 ns at the slow corner and clk_ahb's 1.65 ns
-       (runs/15), so the shift-mode port skew (2.33 ns against 1.2 ns), the
+       (``runs/15_fourth_eco.rst``), so the shift-mode port skew (2.33 ns against 1.2 ns), the
        ``pwr_iso_en`` bound and the 5% derate on the trees' unshared parts
        pull against each other
      - high
@@ -213,10 +217,10 @@ passed, and on which commit.
        trunk, see DR-25), subtree roots over a fanout of 8 split, the AHB
        clock delayed to 0.8 ns before the core clock's mean (at most 1.5 ns); target at the slow corner: clk_core at
        most 2.4 ns, clk_ahb between 1.0 ns below it and 1.5 ns
-     - the clock tree stage's clock tree report (runs/16), then sign-off's
+     - the clock tree stage's clock tree report (``runs/16_sixth_pass.rst``), then sign-off's
        ``clocks`` check on the routed build
      - closed for the insertion targets: at the clock tree stage of the sixth
-       pass (``runs/16``, placement estimates, slow corner) clk_core's mean
+       pass (``runs/16_sixth_pass.rst``, placement estimates, slow corner) clk_core's mean
        insertion is 2.36 ns (always-on 2.58 ns, switched 2.22 ns) and
        clk_ahb's 1.50 ns; the whole sign-off run of its third build (row 26)
        reads 2.17 ns and 1.38 ns, and the shift-mode port skew passes (0.87
@@ -242,7 +246,7 @@ passed, and on which commit.
        0.07 ns from the port to the first stage (0.40 ns before the move);
        on the third build's whole sign-off run (row 26) the bound has
        0.395 ns to spare at the slow corner and shift hold is +0.001 ns at
-       the fast corner (-0.014 ns in runs/15); no exception was added
+       the fast corner (-0.014 ns in ``runs/15_fourth_eco.rst``); no exception was added
    * - DR-23
      - the switched region's rows held 63% of their area after placement
        and the always-on rows 23%, so repairs, leaf buffers, hold and
@@ -255,7 +259,7 @@ passed, and on which commit.
        counter (setup -6.45 ns; -2.40 ns at a placement density of 0.70;
        -4.56 ns with the box 300 um short of lane 2's column, rows at 54%;
        -0.03 ns without the box). The box is left out
-     - placement runs in runs/16
+     - placement runs in ``runs/16_sixth_pass.rst``
      - open after three attempts: best region rows 49% (attempt 2) at a
        setup of -2.40 ns after placement; limited by lane 2's logic, which
        spreads into any free region rows near the upper block. Not tried:
@@ -290,13 +294,13 @@ passed, and on which commit.
        width, and the extraction then missed the always-on root's input;
        with the trunk on the default rule neither occurs. On the fourth build
        (row 27, two rounds; a third round's setup repair crashed twice in
-       OpenROAD) the run is SIGNOFF OPEN, but not as good as runs/15 in every
+       OpenROAD) the run is SIGNOFF OPEN, but not as good as the fourth ECO round in every
        class (setup -0.362 against -0.090 ns; 3 antenna nets; one SRAM pin's
-       capacitance). The closing stage after the rounds (runs/17, named edits
+       capacitance). The closing stage after the rounds (``runs/17_closing_stage.rst``, named edits
        in ``flow/incana_ec/close.tcl``, no setup repair since the resizer's
        crashed there) took the fourth build of that stage (commit 8dc6fc5,
        row 30) to setup +0.021 ns with every check passing in its whole
-       sign-off run, better than runs/15 in every class; closed. The fourth
+       sign-off run, better than the fourth ECO round in every class; closed. The fourth
        round's chain (the variant ``eco4``) was then removed from the flow;
        git keeps it
    * - DR-26
@@ -314,9 +318,73 @@ passed, and on which commit.
        global routes, 40 nets (47 pins, one clock net) after detailed
        routing against 249; on the sixth pass 0 nets on the global routes and
        38, 41 and 39 nets after detailed routing in its three builds
-       (runs/16), and 49 in the fourth; the post-route antenna sessions took
+       (``runs/16_sixth_pass.rst``), and 49 in the fourth; the post-route antenna sessions took
        them to 1 and 3 nets at sign-off (gates whose diode did not suffice or
        found no gap). The closing stage's antenna sessions put a diode in the
        nearest gap on either side of the switched region's edge; on its third
-       and fourth builds (runs/17, rows 29 and 30) no net is over the rule at
+       and fourth builds (``runs/17_closing_stage.rst``, rows 29 and 30) no net is over the rule at
        sign-off; closed
+   * - DR-27
+     - a lane's ``SLICE_BYTESn`` queue read empty after eight entries were
+       read, so that its head has wrapped to slot 0: the read returns bit 31
+       clear with slice 1's byte count in bits 23:0, where :doc:`interface`,
+       "Counters and slice byte counts", gives zero in all 32 bits. The core
+       register file's ``counter_value`` (``rtl/ec_regs_core.sv``) takes
+       ``sq_bytes`` unmasked, and the released testbench
+       (``tb/incana_ec_tb.sv``) compares every empty read under the mask
+       ``32'h8000_0000`` (bit 31 only), which hid it
+     - medium
+     - the ECO gates bits 30:0 of that read with ``sq_valid``
+     - the ECO's testbench compares every empty read as a whole word
+     - open: release 1.2's ECO, not run yet. Release 1.1 deviates from the
+       specification here (README, integration notes)
+   * - DR-28
+     - the slice number carried in the released queue entries (``sq_queue``,
+       8 x 24 bits) widens them and renames released registers: flat names
+       index bits, so ``sq_queue[46]`` is entry 1 bit 22, and a wider array
+       moves 168 of the 192 flops of each lane to other cones and clock
+       gates, which defeats a small ECO
+     - medium
+     - each lane's packer keeps the numbers in an array of their own
+       (``sq_number``, 8 x 7 bits) with a lane output of its own; the 14 new
+       clamps of lanes 1 and 2 (clamp value 0) go at the most significant end
+       of the clamp vector and at the end of the UPF's list, so no released
+       clamp is renumbered and the gate test's bypassed clamp still names the
+       same one
+     - the ECO's ``[frozen]`` check and equivalence; the isolation run with
+       the new outputs forced unknown
+     - open: release 1.2's ECO, not run yet
+   * - DR-29
+     - a number taken beside the count register (``cnt_slices`` at the push)
+       is one low, since the count is incremented in the same cycle
+     - high
+     - the number is bits 6:0 of ``cnt_slices + 1`` at the push, which is the
+       ``SLICESn[15:0]`` count that includes the slice
+     - the ECO testbench's number check against the model on every entry;
+       the first slice after each reset is number 1
+     - open: release 1.2's ECO, not run yet
+   * - DR-30
+     - without numbering rules a driver cannot tell a lost count from a
+       numbering that started again, nor whether it can read every count
+     - medium
+     - :doc:`interface`, "Counters and slice byte counts", states the rules,
+       marked as from release 1.2. Between two resets, consecutive entries'
+       numbers differ by one more than the counts lost between them, modulo
+       128. A count is lost when it is dropped on a full queue
+       (``SLICESn[31]`` set) or when a read that an AHB reset abandoned has
+       removed its entry (``SLICESn[31]`` clear). A core reset, a cleared
+       enable bit or a power cycle of lanes 1 and 2 clears the queue, and
+       numbering starts again at 1. A lane can go idle or be powered down
+       with entries unread
+     - the ECO testbench's gap-after-overflow, AHB-reset-during-held-read
+       and per-reset first-slice tests
+     - open: release 1.2's ECO, not run yet
+   * - DR-31
+     - with the released design file, the ECO's ``rtl`` sign-off check
+       compares its netlist with the released RTL and fails at the read
+       data's bits 30:24, and no testbench test sees the number
+     - high
+     - a design file of the ECO's own names the patched RTL and testbench
+     - the ``rtl``, ``equiv`` and ``bench`` checks of the ECO's sign-off
+       configuration
+     - open: release 1.2's ECO, not run yet

@@ -66,6 +66,14 @@ At RTL freeze the estimate was replaced by the measured standard-cell area and
 the outline derived again, which took it from 2,286.72 x 1,905.12 um to
 2,413.44 x 2,010.96 um.
 
+The RTL was frozen at commit e474ab2, after the outline. Its floorplan
+database, scan flops included, measures 865,369 um2 of standard cells and
+1,229,863 um2 of SRAMs, 2,095,232 um2 in all. At 52% over the L's area that
+gives H = 2,007.3 um and W = 2,408.8 um, a bounding box of 4,835,147 um2,
+slightly inside the outline in use. The outline therefore stays as derived
+from commit c5ec42a. The frozen netlist fills 51.8% of it, which the target
+check's ``utilization_freeze`` item accepts.
+
 The figures of this chapter come from ``make place`` at the frozen outline,
 with the flow of commit 41418cd and the RTL of commit c5ec42a; only the
 tables' positions, lane 2's neighbour line and the last paragraph of the
@@ -119,7 +127,7 @@ clear of the lowest init table's pin keep-out (y 1,307.88 um), so that the
 always-on rows left out above it still have rows of their level west of the
 region. That box gives the region 1,073,965 um2 of rows, 49% used after
 placement against 63% without it, but on each placement tried with it
-(``runs/16``) lane 2's cells spread into the box, above lane 1's column, and
+(``runs/16_sixth_pass.rst``) lane 2's cells spread into the box, above lane 1's column, and
 split lane 2's byte counter: setup after placement fell to -6.45 ns (2,920
 of lane 2's cells in the box), -2.40 ns at a placement density of 0.70
 (2,607) and -4.56 ns with the box ending 300 um short of lane 2's column

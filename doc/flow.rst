@@ -69,11 +69,12 @@ Stages
      - ``signoff/incana_ec.toml``
      - the whole chain to GDS, then every sign-off check
 
-A physical stage is run as ``openroad -exit -threads N flow/stages/STAGE.tcl``
-with the environment below, N pinned at four up to placement and at eight
-from the clock tree on (``THREADS`` and ``BACKEND_THREADS`` in the Makefile),
-since a stage repeats exactly only at the same count. Its log goes to ``build/incana_ec/logs/`` and its
-reports to ``build/incana_ec/reports/``.
+A physical stage is run as ``openroad -exit -threads N`` on its script in
+``flow/stages/`` with the environment below, N pinned at four up to placement
+and at eight from the clock tree on (``THREADS`` and ``BACKEND_THREADS`` in
+the Makefile), since a stage repeats exactly only at the same count. Its log
+goes to ``build/incana_ec/logs/`` and its reports to
+``build/incana_ec/reports/``.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +539,12 @@ failed``. Every step runs even after another has failed.
    * - Step
      - Work
    * - ``ci-signoff``
-     - ``signoff run signoff/incana_ec.toml --only lock,design,bench,mutants``;
-       coverage joins at RTL freeze
+     - ``signoff run signoff/incana_ec.toml --only
+       lock,design,bench,coverage,mutants``
+   * - ``unit``
+     - the model's round trips (``python3 -m model.check``), the init image
+       against Annex G's tables, and the front-end, back-end and shared-unit
+       benches
    * - ``place``
      - synthesis, floorplan and placement; every stage stops on a constraint
        name that matches nothing or an unconstrained endpoint, and the
@@ -560,10 +565,11 @@ unchanged.
 Clock tree and routing
 ----------------------
 
-The last four physical stages build the clock tree and repair timing
+The physical stages after placement build the clock tree and repair timing
 (``flow/stages/cts.tcl``), route globally and repair again
-(``flow/stages/global_route.tcl``), route in detail (``flow/stages/route.tcl``)
-and finish the layout (``flow/stages/final.tcl``). The block's clock settings are in
+(``flow/stages/global_route.tcl``), route in detail (``flow/stages/route.tcl``),
+repair on the extraction (the post-route and closing stages) and finish the
+layout (``flow/stages/final.tcl``). The block's clock settings are in
 ``flow/incana_ec/clock.tcl``, and the procedures that these stages share are
 in ``flow/lib/backend.tcl``. Every stage after the tree reads the constraints
 with ``clock_tree_built`` set, so clocks are propagated and the port budgets
@@ -618,9 +624,12 @@ there. Before the tree is built, the stage prepares the clock nets
        always-on root with 18 delay buffers (fourth pass, 4.2 ns mean
        insertion at the slow corner)
    * - SRAM clock pins and the isolation synchroniser
-     - taken off the clock nets, and hung on the tree after it (below)
+     - taken off the clock nets, and hung on the tree after it (below); the
+       synchroniser's first stage also moves beside the inverter at
+       ``pwr_iso_en``'s pin
      - so that the builder gives the macros no tree of their own, and the
-       synchroniser's first stage is clocked early
+       synchroniser's first stage is clocked early; the inverter drove 250 um
+       of wire to the stage (0.28 ns of the enable's 0.40 ns path)
 
 The tree is built by ``clock_tree_synthesis`` with the settings below; the
 builder skips each net that drives one buffer (CTS-0041) and builds below the
@@ -644,11 +653,31 @@ root against each other.
      - 300 um
      - at 100 um every level of the H-tree took three repeaters
    * - clock nets
-     - rebuffered by ``-repair_clock_nets``; the trunk (the nets from the
-       port buffer to the region's gate and the always-on root) on a rule of
-       double width and spacing, the other clock nets on the default rule
+     - rebuffered by ``-repair_clock_nets``; every clock net on the default
+       rule, the trunk (the nets from the port buffer to the region's gate
+       and the always-on root) included
      - with a rule on each of the 2,700 clock nets, global routing spent its
-       time taking the rules off again one net at a time
+       time taking the rules off again one net at a time; with a double
+       width and spacing rule on the trunk alone, the post-route stage's
+       incremental routes rewrote the trunk's pin segments at the wide width,
+       the extraction missed the always-on root's input (FLW-0105) and the
+       antenna session's route stopped (DRT-0206)
+
+After the builder, the stage edits the tree in four steps:
+
+- The builder gives the port buffer's net an H-tree of its own for its two
+  loads. Its two buffers go again (``flatten_trunk``), so that the port
+  buffer drives the region's gate and the always-on root directly and both
+  sides lose the same two levels.
+- The SRAMs and the isolation synchroniser's first stage are hung on the
+  tree (``attach_macro_clocks``), as described below.
+- Every tree buffer that drives more than eight loads, which the builder
+  leaves where it drops an H-tree's inner levels at 300 um spacing, is split
+  into copies on the same input net, each at the centre of at most eight of
+  its loads (``split_clock_fanout``, ``flow/lib/trunk.tcl``). No buffer
+  level is added.
+- After legalization, clock sinks with a slow edge get a buffer of their own
+  (below).
 
 The SRAMs' clock pins are taken off the clock nets before the tree is built,
 so that the builder does not give the 19 pins a macro tree of their own. After
@@ -665,44 +694,119 @@ allows 150 ps) is moved to a ``buf_4`` at the centre of each group of such
 pins within 60 um, which the pins' old net drives; legalization after the tree
 moves registers away from their leaf buffers in the crowded bands.
 
-The tree builder balances each clock gate's branch within itself but the
-branches among themselves only coarsely: after the fourth pass's tree, the
-mean arrival of a gate's registers ranged from 3.84 to 4.83 ns at the slow
-corner, while most of the core clock's registers lay between 4.0 and 4.2 ns,
-and the worst setup path launched 0.97 ns after its capture clock.
-``balance_clock_gates`` then takes the median arrival of the clock's registers
-as its target. A gate whose registers arrive more than 0.12 ns early gets a
-chain of ``buf_4`` between it and its branch, one for each 0.10 ns; a gate
-whose registers arrive more than 0.12 ns late takes its clock from higher up
-its parent's tree, from the buffer whose output arrives nearest to what the
-branch needs, among those that still drive fewer than eight pins, and the
-buffers left without a load go. One round runs (a second overshot). On the
-fourth pass's placement it delayed 39 gates with 70 buffers and clocked 67
-from higher up; the skew of the core clock's registers went from 0.82 to
-0.64 ns (always-on) and from 1.06 to 0.77 ns (switched), and after the
-stage's repairs setup was -1.076 ns against -1.443 ns without it
-(``runs/10_fourth_pass.rst``).
+The gated branches keep the builder's own balance. The library's
+``balance_clock_gates`` (a ``buf_4`` chain after each gate whose registers
+arrive more than 0.12 ns before the median, one buffer for each 0.10 ns, and a
+clock from higher up the parent's tree for each gate more than 0.12 ns late)
+runs only for a block whose clock script has no ``balance_clock_trees`` of its
+own. On the fourth pass's single tree, where the mean arrival of a gate's
+registers ranged from 3.84 to 4.83 ns at the slow corner, one round delayed 39
+gates with 70 buffers and clocked 67 from higher up (a second round overshot).
+It took the skew of the core clock's registers from 0.82 to 0.64 ns
+(always-on) and from 1.06 to 0.77 ns (switched), and setup after the stage's
+repairs from -1.443 to -1.076 ns (``runs/10_fourth_pass.rst``). On the present
+tree, with the region's gate and the always-on root side by side, it took the
+switched registers' skew from 0.63 to 1.87 ns (``runs/16_sixth_pass.rst``), so
+this block leaves it out.
 
-The two trees are balanced against each other after the gated branches: the
-AHB clock gets ``buf_8`` delay buffers behind its port buffer until its
-registers' mean arrival at the slow corner comes within one buffer of 0.7 ns
-before the core clock's, and never later than 1.4 ns. In shift one scan clock
-drives both ports and sign-off holds every port register within 1.2 ns of
-their mean, while ``pwr_iso_en`` arrives 5.0 ns after the AHB registers' mean
-clock and must reach the core synchroniser within 7.3 ns, so the AHB tree
-may be neither much shorter than the core tree nor long. The isolation
-synchroniser's first stage takes its clock from three levels above the leaf
-nearest to it (``attach_macro_clocks``), so that its shift-mode hold against
-the port's zero input delay does not need the delay that its bound cannot
-give; a shift-mode bound with a hold exception was tried instead and is
-refused by sign-off's limit on ``set_max_delay`` (7.3 ns), since shift holds
-the port 10 ns after the scan clock.
+The block's ``balance_clock_trees`` balances the AHB tree against the core
+tree instead. The AHB clock gets ``buf_8`` delay buffers behind its port
+buffer until its registers' mean arrival at the slow corner is nearest to
+0.8 ns before the core clock's mean, and never later than 1.5 ns. In shift
+one scan clock drives both ports and sign-off holds every port register
+within 1.2 ns of their mean, while ``pwr_iso_en`` arrives 5.0 ns after the AHB
+registers' mean clock and must reach the core synchroniser within 7.3 ns, so
+the AHB tree may be neither much shorter than the core tree nor long.
+
+The isolation synchroniser's first stage takes its clock from three levels
+above the leaf nearest to it (``attach_macro_clocks``), so that its
+shift-mode hold against the port's zero input delay does not need the delay
+that its bound cannot give. A shift-mode bound with a hold exception was
+tried instead and is refused by sign-off's limit on ``set_max_delay``
+(7.3 ns), since shift holds the port 10 ns after the scan clock.
 
 ``report_clock_tree`` writes ``reports/STAGE_clock_tree.rpt`` after the tree,
 routing and the final stage: the latest clock arrival at every register and
 SRAM clock pin, grouped by clock, domain (``ao``, ``en``), sink kind and
 corner, with its minimum, mean (the insertion delay), maximum and spread (the
 skew).
+
+Deliberate skew
+^^^^^^^^^^^^^^^
+
+Release 1.1's final clock tree report gives clk_core's register skew at the
+slow corner as 1.186 ns on the always-on side and 1.204 ns in the switched
+region (``runs/18_final_reports.txt``). A few register groups are clocked
+early or late on purpose, by the steps in the table below, and the rest of the
+spread is the balance that the tree builder left between gated branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Mechanism
+     - Where it is made
+     - Amount at the slow corner (ns)
+   * - isolation synchroniser's first stage, ``u_pwr.u_iso_sync.stage1``
+     - clocked early, from a ``buf_4`` hung three tree levels above the leaf
+       nearest to it (``clkbuf_early_0``), for its shift-mode hold against
+       ``pwr_iso_en``
+     - ``flow/incana_ec/clock.tcl``: ``detach_register_clocks``, then
+       ``attach_macro_clocks`` with 3 levels and the kind ``early``
+     - -0.26 against the 89 registers below the same tree net (-0.14
+       against its own second stage)
+   * - lane 1's ``bin_ctx`` bits 0 to 3 (``u_sw/u_lane1.u_ctxsel``)
+     - later capture clock, one ``buf_8`` in front of the bits of each leaf
+       (``close_clk_binctx_*``), for the setup of the path from the binarizer
+     - ``flow/incana_ec/close.tcl``, ``block_close_edits``:
+       ``buffer_clock_pins``
+     - +0.10 to +0.11 against the other registers on their leaves
+   * - lane 1's ``bin_ctx`` bits 4 to 9
+     - later capture clock, a ``buf_8`` behind three ``buf_2`` delay stages
+       on each leaf (``close_clk_binctx_late_*``)
+     - ``flow/incana_ec/close.tcl``, ``block_close_edits``:
+       ``buffer_clock_pins`` with three delay stages
+     - +0.43 to +0.44 against the other registers on their leaves
+   * - far register groups of the closing stage: lane 1's output FIFO
+       ``write_ptr`` bits 6 to 8 and packer ``cnt_bytes`` bits 1 and 2, lane
+       2's initializer (``product[6]``, ``offset[0]``, ``product[55]``),
+       ``u_sw/moved1``, eight ``bin_word_value`` and ``bin_word_aux`` bits of
+       lane 1's binarizer
+     - a ``buf_8`` at the centre of each group of one leaf net
+       (``close_clk_wptr_hi_*``, ``close_clk_cnt_*``, ``close_clk_mac_*``,
+       ``close_clk_moved_*``, ``close_clk_bwv_*``), for clock pin slew
+     - ``flow/incana_ec/close.tcl``, ``block_close_edits``:
+       ``buffer_clock_pins``
+     - +0.18 to +0.22 after the leaf net
+   * - clock sinks over 0.200 ns of slew after the tree: lane 0's output FIFO
+       ``write_ptr`` and packer ``cnt_bytes`` bits 29 and 30, lane 2's
+       packer ``cnt_bytes[23]`` and ``sq_head[0]``
+     - a ``buf_4`` at the centre of each group within 60 um
+       (``clkbuf_slew_*``)
+     - ``flow/stages/cts.tcl``: ``repair_clock_sink_slew``
+     - +0.19 to +0.23 after the leaf net
+
+No committed report gives these amounts. They were measured once, in a
+separate OpenROAD session on the final database of a rebuild of release 1.1
+at flow commit 99a56f5, whose final DEF and netlist have the signed-off
+build's MD5 sums. The session read the slow Liberty of the cells and SRAMs,
+the final stage's slow SPEF and the func mode's constraints (``clocks.sdc``,
+``func.sdc``, ``interfaces.sdc``), and took the latest clock arrival at each
+register as ``report_clock_tree`` does. Its domain figures equal the
+committed report's. An amount is the group's arrival less that of the other
+registers on the same tree net, or, where the group took every register of
+its leaf, less the arrival at its buffer's input, so it holds the buffer's
+delay and its wire.
+
+Two of the groups set the domains' extremes. The latest always-on registers
+are lane 0's ``cnt_bytes`` bits 29 and 30 behind a slew buffer (3.259 ns),
+and the latest switched registers are ``bin_ctx`` bits 6 to 9 (3.174 ns).
+Without the groups in the table, the skew is 0.994 ns on the always-on side
+(2.073 ns at lane 0's ``sq_queue`` to 3.068 ns at lane 0's ``cnt_bytes``)
+and 0.941 ns in the switched region (1.971 ns at lane 2's ``ctx_index[0]`` to
+2.912 ns at lane 1's binarizer). That remainder is the builder's balance. The
+AHB clock's delay buffers (``balance_clock_trees``) and the SRAM clocks lie
+outside these register figures.
 
 Region fix-ups
 ~~~~~~~~~~~~~~
@@ -881,8 +985,30 @@ database: the router's pin access, run before global routing, keeps the names
 of cells added later, and in one session the router stopped on cells that the
 fix-ups had renamed (DRT-1231). It runs on the stage's threads, and ends after its
 iteration ``ROUTE_END_ITER`` (counted from 0) when that is set. Antenna violations on the
-detailed routes are reported (``reports/5_route_antennas.rpt``); no repair
-round follows (see the ECO below).
+detailed routes are reported (``reports/5_route_antennas.rpt``) and left to
+the post-route stage.
+
+Extraction
+~~~~~~~~~~
+
+Every stage after detailed routing times the layout on its own extraction
+(``extract_layout`` in ``flow/lib/extraction.tcl``). OpenRCX extracts with the
+kit's rules, which are nominal, and the SPEF of each corner is the nominal one
+with its capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+corner, the spread of the kit's other rule sets, as sign-off scales them. Via
+resistances are the technology LEF's. A session that extracts writes its
+database first or not at all, since extraction drops the detailed router's
+patches from the database in memory.
+
+SPEF files are written and read with the divider ``|``, as sign-off's are,
+since the flat names hold slashes (``u_sw/...`` and the tree's nets below the
+switched clock gates). Written with ``/`` and read through a copy with the
+divider changed, the fourth pass's final stage had timed 1,590 drivers, most of
+them clock buffers below the switched gates, with no parasitics, and its setup
+slack read -1.133 ns where sign-off read -1.563 ns. Every session that reads an
+extraction checks its annotation (``check_annotation``): a driver without
+parasitics stops the session unless its net has no other pin (unused input
+ports, open SRAM outputs, the tree builder's dummy loads).
 
 Post-route stage
 ~~~~~~~~~~~~~~~~
@@ -905,16 +1031,24 @@ reads the last round's ``5_post_route_N.odb``. A round is three sessions:
   scan clock's mean arrival, then repairs: a ``buf_4`` in front of each SRAM
   input over its slew limit and a ``buf_8`` after the driver of every other
   net that ``report_check_types`` shows over its slew or capacitance limit; a
-  ``buf_8`` after slow drivers on failing paths; chains of three or more
-  rebuffers removed; setup repair without ``buf_1``; hold repair with the
-  0.05 ns margin. There is no ``repair_design``: its fanout repair counted
+  ``buf_8`` beside each driver on the worst 300 failing paths whose output
+  slew is over 0.8 ns into more than 0.06 pF (``buffer_slow_drivers``), since
+  the resizer's own rebuffering gives up on such nets (RSZ-0075); chains of
+  three or more rebuffers removed; setup repair of 200 iterations without
+  ``buf_1`` and without pin swaps, one of which crashed the tool; hold repair
+  with the 0.05 ns margin. There is no ``repair_design``: its fanout repair counted
   antenna diodes as loads, and its ``buf_1`` fanout buffers, legalized away
   from their loads, took recovery to -0.92 ns on the extraction. Every new,
   resized or moved cell then goes into the nearest free gap of the rows on
   its own side of the switched region's edge before the legalizer sees it,
   since with its neighbours locked the legalizer sent cells up to 205 um away
-  where the rows were full. The changed nets lose their wires and are routed
-  again, globally and in detail.
+  where the rows were full. The changed nets lose their wires, and
+  ``global_route``, which routes only the nets that have none, guides them;
+  the detailed router then routes them and keeps every other wire
+  (``reroute_nets``). The incremental global router was tried instead and
+  dropped: started before the repairs it gave a rebuffered net no segment at
+  its new pins (GRT-0703), and started after them its guides left 205 shorts
+  to the Metal4 straps.
 - the same script with ``FLOW_STEP=antennas`` (``5_post_route_N.odb``) checks
   the antenna rule on the new routes. A gate that breaks it with a diode
   within 10 um gets a ``buf_8`` in front of it; every gate of any other
@@ -938,8 +1072,8 @@ has two tools for such edits: ``delay_load_pins``, a delay cell in front of
 named pins of one net (a resizer edit), and ``clock_pin_to_ancestor``, a
 register's clock pin taken from a clock net higher up the tree (a database
 edit). New cells are named after their round (``pr1_elec_*``,
-``pr1_drive_*``, ``pr1_antenna_*``, ``pr1_diode_*``). The block has no named
-edit on the sixth pass.
+``pr1_drive_*``, ``pr1_antenna_*``, ``pr1_diode_*``). At release 1.1 both
+hooks of the block are empty.
 
 Each session reports the worst setup and hold slack of each corner
 (``reports/STAGE_corners.rpt``). The repair session's ``_before`` report is on
@@ -949,16 +1083,21 @@ have, so the next round's extraction, or the final stage's, gives the figures
 to go by. Register clock pins over the flow's sink slew limit are counted but
 not repaired, since a buffer at a clock pin moves that register's clock.
 
-On the fifth pass's routed database (``runs/16``, scratch build, four
-threads), round 1 took setup on the extraction from -1.124 to -0.491 ns and
-hold from -0.442 to +0.053 ns and antenna nets from 260 to 24; round 2 to
--0.270 ns and 11 antenna nets; a third round made setup worse (-0.382 ns)
-and left 9 antenna nets. A round took 55 to 60 minutes on four threads of a
-loaded machine. The four ECO rounds below, which the stage replaces, stay
-buildable as the flow variant ``eco4`` until the closing stage's build beat
-the fourth round in every class (``runs/17``, row 30); they were then removed
-from the flow (review finding DR-25), and git keeps them. The sections below
-describe them as they ran.
+On the fifth pass's routed database (``runs/16_sixth_pass.rst``, scratch
+build, four threads), round 1 took setup on the extraction from -1.124 to
+-0.491 ns, hold from -0.442 to +0.053 ns and antenna nets from 260 to 24.
+Round 2 reached -0.270 ns and 11 antenna nets. A third round made setup worse
+(-0.382 ns) and left 9 antenna nets, and on the sixth pass's fourth build its
+setup repair crashed, so the block runs two rounds. A round took 55 to 60
+minutes on four threads of a loaded machine.
+
+The post-route and closing stages replace four ECO rounds that earlier passes
+ran on the routed database, each a stage script of its own stacked on the one
+before (``runs/11_fifth_pass.rst``, ``runs/12_second_eco.rst``,
+``runs/14_third_eco.rst``, ``runs/15_fourth_eco.rst``). The rounds were
+removed from the flow once the closing stage's build beat the fourth round in
+every class (review finding DR-25). Their records, and the release notes'
+history, describe them as they ran.
 
 Closing stage
 ~~~~~~~~~~~~~
@@ -981,7 +1120,8 @@ round count and one stamp for its whole chain. Its sessions:
   (``replace_cell``). The edits name cells and pins of one chain: since the
   stages before them are repeatable they hold for every build of the same
   commit, and any change before the closing stage needs them read again
-  off its own reports, as the repeatable chain's did (``runs/18``).
+  off its own reports, as the repeatable chain's did
+  (``runs/18_repeatable_chain.rst``).
 - ``flow/stages/extract.tcl`` extracts that database.
 - ``FLOW_STEP=repairs`` (``5_close_repaired.odb``) repairs slew and
   capacitance as a post-route round does, and hold where the extraction
@@ -990,7 +1130,7 @@ round count and one stamp for its whole chain. Its sessions:
   (signal 11 in ``GlobalRouter::getPinGridPositions`` from
   ``Rebuffer::rebufferPin``, and with rebuffering left out, in
   ``GlobalRouter::addDirtyNet`` from a resize), as a third post-route round's
-  had (``runs/16``). Setup misses are therefore the named edits' work, read
+  had (``runs/16_sixth_pass.rst``). Setup misses are therefore the named edits' work, read
   off the report paths.
 - ``FLOW_STEP=antennas`` (``5_close_antennas_N.odb``, ``CLOSE_ANTENNA_SESSIONS``
   of them, 3) is a post-route round's antenna session whose diodes go into
@@ -1003,232 +1143,16 @@ round count and one stamp for its whole chain. Its sessions:
 ``CLOSE_STAGE = 0`` leaves the stage out, and the final stage then reads the
 last post-route round's database.
 
-ECO on the routed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The repairs before detailed routing see estimates; the ECO stage repairs on
-the extraction of the routed database. ``flow/stages/extract.tcl`` extracts
-``5_route.odb`` and writes the SPEF files only, since extraction drops the
-router's patches from the database in memory. ``flow/stages/eco.tcl`` reads
-the routed database, estimates every net from placement and then reads the
-extracted parasitics over the estimate: the routed nets keep their
-extraction, and the nets that the repairs change fall back to the estimate
-(read alone, the extraction left a changed net with its old wire's
-parasitics). On the fourth pass's routed database the worst setup slack read
--2.108 ns on the estimate and -1.563 ns extracted, the same as sign-off's, and
-stayed there through the electrical repair.
-
-The repairs: ``repair_design``; then a ``buf_8`` beside each driver on the
-worst 300 failing paths whose output slew is over 0.8 ns on more than
-0.06 pF (``buffer_slow_drivers``, flow/lib/eco.tcl), since the repair's own
-rebuffering gave up on such nets (RSZ-0075) and left lane 2's idle detection,
-a ``nor4_2`` and a ``nor3_2`` into 0.16 and 0.17 pF, the worst path; then
-``repair_timing`` for setup (200 iterations) and hold (margin 0.05 ns). On
-the fourth pass's routed database, 38 such buffers took the worst setup slack
-from -1.563 to -0.761 ns, and 40 iterations of setup repair to -0.277 ns.
-The new and resized cells are legalized with every other cell locked. Every
-net that a changed cell touches, or whose pins changed, loses its wires, and
-``global_route``, which routes only the nets that have none, gives those nets
-new guides; the detailed router then routes them and keeps the other nets'
-wires. The incremental global router was tried first: started before the
-repairs, it gave them its routes as parasitics, on which a rebuffered net had
-no segment at its new pins (GRT-0703); started after them, its guides left
-205 shorts to the Metal4 straps after seven iterations of the detailed
-router. Routed globally afresh, the same database routed to no violation in
-five iterations. The database before the detailed route is kept as
-``5_eco_placed.odb``.
-
-Every stage that reads extracted parasitics checks their annotation
-(``check_annotation``): a driver without parasitics fails the stage unless
-its net has no other pin (unused input ports, open SRAM outputs, the tree
-builder's dummy loads; 740 on the fourth pass). SPEF files are written and
-read with the divider ``|``, as sign-off's are, since the flat names hold
-slashes: written with ``/`` and read through a copy with the divider
-changed, the fourth pass's final stage had timed 1,590 drivers, most of them
-clock buffers below the switched gates, with no parasitics, and its setup
-slack read -1.133 ns where sign-off read -1.563 ns. The check fails on those
-files (952 drivers of connected nets without annotation).
-
-``repair_antennas`` on the detailed routes crashed in its diode placement
-(signal 11 in ``setDiodeLoc``, after finding 260 to 268 violating nets) on
-the fourth pass's routed database with the region taken from its group, and
-on the fifth pass's ECO database in a stage of its own with the fence only
-opened. The second ECO round places the diodes itself.
-
-Second ECO round
-~~~~~~~~~~~~~~~~
-
-``flow/stages/eco2.tcl`` (helpers in ``flow/lib/eco2.tcl``) reads the first
-round's database with its own extraction (``5_eco_extracted``) and takes the
-items that sign-off found open after the first round on the fifth pass
-(``runs/11_signoff.txt``), in this order:
-
-- Antenna diodes. ``check_antennas`` on the first round's wires; each
-  violating net gets an ``sg13g2_antennanp`` beside each of its gates (a gate
-  with a diode within 10 um on the net keeps that one). The diode's 2.0 um2
-  of diffusion raises the kit's cumulative ratio limit from 200 to over
-  3,200. A diode at the violating gate alone was tried first, on the fifth
-  pass: after the reroute 52 nets broke the rule, 25 of them nets that the
-  round had changed; of the 27 that had a diode, 21 broke it again at the
-  same gates and 6 at other gates (``net12690``: one of seven buffer inputs
-  before, two others after). With a diode at every gate, 42 nets broke it
-  after the reroute, 24 of them with diodes at all their gates; on one of
-  these (``_16239_``) the gate's wire climbed to Metal4 before the diode
-  joined it, so the ratio at Metal4 got no credit for the diode.
-- Clock gates whose output slew is over 0.5 ns at the slow corner get a
-  ``buf_8`` beside them: lane 1's output FIFO gate stood 0.2 pF of wire from
-  its buffer (1.28 ns of slew, 1.04 ns of delay), which put its 35 port
-  registers 0.78 ns after the core clock's mean (0.5 ns at most).
-- Each buffer that the round inserts with ``insert_buffer`` is then placed
-  where it is meant to stand (``place_at``): the command did not keep its
-  ``-location``, and on the fifth pass's run lane 1's output FIFO gate got
-  its buffer beside the far end of its 0.19 pF wire (``runs/12``). The
-  legalizer can still take it there: placed beside that gate, the buffer was
-  legalized 205 um away, at the nearest free site wide enough for a
-  ``buf_8`` (the diamond search's one move), so the gate still drives the
-  wire; letting the neighbours shift, or a narrower buffer, is the next
-  step.
-- Clock sink slew on the extraction: register clock pins over 0.19 ns at the
-  slow corner get a ``buf_4`` at the centre of each group of them within
-  60 um (sign-off allows 150 ps at the typical corner; far sinks saw 0.69 to
-  0.78 times the slow corner's slew there).
-- The shift mode's port timing (``constrain_shift_ports``): every input but
-  ``scan_en`` and ``test_mode`` held, and every output strobed, at 0 ns from
-  the register nearest the scan clock's mean arrival at the slow corner, as
-  sign-off's shift mode does, so that hold repair covers the ports too. The
-  helper that sign-off's constraints use for the mean took about four
-  minutes a call on this layout, so the stage finds the register itself.
-- ``repair_design`` with slew and capacitance margins of 20%, and the
-  slow-driver buffers of the first round.
-- Chains of three or more ``rebuffer`` buffers in series, each driving only
-  the next, are removed (``remove_rebuffer_chains``; the list handed to
-  ``remove_buffers`` is never empty, since with none it strips every buffer).
-  On the fifth pass the worst setup path ran through nine ``buf_1`` of such a
-  chain (1.2 ns). Setup repair then runs with ``buf_1`` excluded.
-- A delay cell in front of the core reset synchroniser's reset pins: in
-  shift, ``rst_n`` is a held input that reaches them directly, and their
-  removal check missed by 0.21 ns at the slow corner.
-- Hold repair, with the shift mode's ports.
-- Legalization and the routes of the changed nets as in the first round;
-  then ``check_antennas`` again. The diode stage (``flow/stages/diodes.tcl``,
-  ``make diodes``, ``5_diodes.odb``) gives the nets that still break the rule
-  the same diodes and routes them once more, in a session of its own: in the
-  round's own session the detailed router, which keeps the pin access of its
-  first run, stopped on a diode added after it (DRT-1231).
-
-The AHB tree is left 2.5 ns shorter than the core tree, though sign-off's
-shift mode, in which one scan clock drives both, wants every port register
-within 1.2 ns of the mean. A chain of 25 buffers at the AHB tree's root,
-tried on the fifth pass, brought the AHB registers' mean to the core's, but
-``pwr_iso_en``'s functional budget counts from the AHB registers' mean
-arrival (a 5.0 ns input delay and the 7.3 ns bound to the core's
-synchroniser) and had 0.03 ns to spare, so setup there fell to -3.19 ns. The
-core tree has to become shorter instead (``signoff/pending``).
-
-Third ECO round
-~~~~~~~~~~~~~~~
-
-The second round's build, signed off whole (``runs/13_signoff.txt``), left a
-few dozen items, most of them traced to cells that stood far from where they
-were meant to be. The third round (helpers in ``flow/lib/eco3.tcl``) places
-each cell that it adds, moves or resizes itself, in the nearest free gap of
-the rows on the cell's side of the switched region's edge
-(``nearest_gap``, ``place_in_gap``), before the legalizer sees it; the
-legalizer then finds them legal. It runs in three sessions, since the
-parasitic estimator refused the resizer's edits (EST-0104) after edits made
-on the database itself in the same session:
-
-- ``flow/stages/eco3_clock.tcl`` (``5_eco3_clock.odb``): clock edits on the
-  diode stage's database, and the routes of the nets that they change.
-
-  - Clock gates whose one load stands over 100 um away go beside it. Lane 1's
-    output FIFO gate (``u_sw/u_lane1.g10``) stood in the switched region's
-    one row beneath the SRAMs, beside its enable's input port, with its clock
-    coming from 480 um above and its subtree 200 um above it: its output drove
-    180 fF (0.98 ns at the slow corner). No gap in that row takes a buffer.
-  - Leaf buffers whose registers lie over 120 um away become ``buf_8``: the
-    far-sink buffers of lane 1's and lane 2's output FIFOs, whose registers
-    stand in that row, drove up to 229 fF (clock pin slew up to 256 ps at the
-    typical corner, against 150).
-  - The isolation synchroniser's first stage takes its clock from the input
-    of its leaf buffer, beside it (``clock_pin_to_ancestor``): in shift its
-    data from ``pwr_iso_en`` came 0.097 ns short at the slow corner, and its
-    functional bound (``set_max_delay -ignore_clock_latency``) had 0.007 ns
-    to spare, so no delay could go on the data side.
-  - Moving every leaf that stood over 150 um from its registers' centroid
-    was tried in this session and dropped: 25 leaves moved, their registers'
-    clocks came up to 0.7 ns earlier, the mean with them, and hold at the
-    SRAMs' data inputs fell to -0.69 ns, since the tree had been balanced with
-    those wires in it.
-
-- ``flow/stages/extract.tcl`` on it (``5_eco3_clock_extracted``).
-- ``flow/stages/eco3.tcl`` (``5_eco3.odb``): the repairs on that extraction.
-
-  - Buffers in series after the moved FIFO gate until its registers' mean
-    arrival at the slow corner is within 0.15 ns of the core clock's mean
-    (``delay_gate_subtree``).
-  - Electrical violations at their place, as the extraction shows them: a
-    buffer in front of each SRAM input over its slew limit alone, and after
-    the driver of every other violating net
-    (``buffer_electrical_violations``). No ``repair_design``: on a trial of
-    the stage its fanout repair counted the antenna diodes on 25 nets
-    (sign-off does not), and its ``buf_1`` fanout buffers on lane 2's reset
-    tree, legalized away from their loads, drove up to 295 fF, so recovery
-    at lane 2's registers came out at -0.92 ns on the extraction.
-  - The slow-driver buffers, removal of rebuffer chains and setup repair
-    without ``buf_1``, and hold repair with the shift mode's ports, as in the
-    second round. Sizing ran without ``repair_design`` before it; a
-    sizing-only trial on the diode stage's database had stopped on its
-    first resize (signal 11 in ``GlobalRouter::addDirtyNet``).
-  - Repeaters that carry a switched output to switched cells and clamps
-    join the region by name first (``claim_switched_repeaters``): the
-    region's own fix-ups count an antenna diode named for the always-on side
-    as an always-on load, and on the same trial pushed two fanout buffers of
-    ``clamp_low_in[258]`` and ``[53]`` out of the region, which the isolation
-    check stopped (FLW-0047).
-  - Every other new or resized cell into its nearest gap on its side
-    (``place_changed_cells_in_gaps``; diodes count for neither side), then
-    legalization and the routes of the changed nets.
-
-- ``flow/stages/diodes3.tcl`` (``5_eco3_diodes.odb``): a gate that breaks the
-  antenna rule with a diode within 10 um of it already gets a ``buf_8`` in
-  front of it (the long wire then ends on an input of 0.73 um2 of gate area,
-  against 0.18 to 0.24 um2 for most inputs); every other violating gate gets
-  a diode; the nets are routed again. Clock nets get no buffer, since it
-  would move one register's clock.
-
-Fourth ECO round
-~~~~~~~~~~~~~~~~
-
-The third round's build, signed off whole (``runs/14``), left 14 register
-clock pins over 150 ps at the typical corner (worst 193 ps), all in lane 1's
-and lane 2's output FIFOs beneath the SRAMs, behind seven of the second
-round's far-sink buffers (``clkbuf_eco_slew_*``, made ``buf_8`` by the third
-round) whose registers stand 225 to 253 um away in the region's one row
-there, where no buffer fits. ``flow/stages/eco4_clock.tcl`` (helper in
-``flow/lib/eco4.tcl``) makes those far-sink buffers with registers over
-200 um away ``buf_16``, each in the nearest gap that takes its width, and
-routes their nets again. The tree builder's own ``buf_8`` leaves with
-registers that far (21) stay: their pins pass, and a first run that took
-them too would have moved their registers' clocks. The third round's
-repairs (``flow/stages/eco3.tcl``) and antenna stage
-(``flow/stages/diodes3.tcl``) then run again on the round's extraction; the
-repairs' delay after lane 1's output FIFO gate adds nothing when its
-registers already stand within 0.15 ns of the mean.
-
 Final stage
 ~~~~~~~~~~~
 
-The final stage read ``5_eco4_diodes.odb`` and filled the rows with
-``sg13g2_fill_1`` to ``fill_8`` only,
-since the kit's decap cells break Metal1 spacing (M1.b) next to routed wires.
-Supplies are connected again by script, and the database, the DEF and the
-netlist are written before extraction, which drops the router's patches.
-Parasitics are extracted with the kit's OpenRCX rules, which are nominal, and
-written for each corner with the capacitance scaled by 1.12 at the slow corner
-and 0.88 at the fast corner, the spread of the kit's other rule sets, as
-sign-off scales them. Via resistances are the technology LEF's. The final
-reports read the slow and fast SPEF.
+The final stage reads the closing stage's last antenna session's database
+(``5_close_antennas_3.odb``, or the last post-route round's with
+``CLOSE_STAGE = 0``) and fills the rows with ``sg13g2_fill_1`` to ``fill_8``
+only, since the kit's decap cells break Metal1 spacing (M1.b) next to routed
+wires. Supplies are connected again by script, and the database, the DEF and
+the netlist are written before the extraction (see `Extraction`_). The final
+reports (stage, clock slack and clock tree) read the slow and fast SPEF.
 
 The GDS is streamed by ``scripts/stream_gds.py`` in KLayout from the DEF,
 with the kit's technology file and layer map, the LEFs named by full path and

@@ -422,6 +422,8 @@ Driver rules:
   that starts a slice on it.
 * The slice byte-count queue holds 8 entries. A slice that ends while 8 are
   queued loses its count and sets ``SLICESn[31]`` (DR-20, below).
+* In release 1.1, read only bit 31 of an empty ``SLICE_BYTESn``. Bits 23:0
+  can hold a stale count while bit 31 is clear (DR-27, below).
 
 Scan chains and test mode
 -------------------------
@@ -488,10 +490,23 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
 
    * - Reference
      - Weakness
+   * - DR-27 (release 1.1)
+     - A deviation from the specification. An empty ``SLICE_BYTESn`` queue
+       must read as zero in all 32 bits (:doc:`interface`, "Counters and
+       slice byte counts"). Release 1.1 returns bit 31 clear but a stale byte
+       count in bits 23:0, because the core register file's
+       ``counter_value`` (``rtl/ec_regs_core.sv``) takes ``sq_bytes``
+       unmasked. After eight entries have been read, the queue's head wraps
+       to slot 0, and the next read of the empty queue shows slice 1's
+       count. The released testbench (``tb/incana_ec_tb.sv``) compares every
+       empty read under the mask ``32'h8000_0000``, bit 31 only, which hid
+       it. A driver of release 1.1 must take bit 31 alone as the sign of an
+       entry. Release 1.2's ECO fixes the read.
    * - DR-20
      - A slice byte count carries no slice number. After a dropped count, a
        driver that matches counts to slices by order cannot tell which slice
        a later count belongs to; it sees only the sticky ``SLICESn[31]``.
+       Release 1.2's ECO adds a slice number to each entry (DR-28 to DR-31).
    * - timing margins (release 1.1)
      - The signed-off build passes with thin margins: setup +0.040 ns in func
        and +0.047 ns in iso at the slow corner; hold +0.010 ns in every mode
@@ -523,11 +538,13 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
      - No stream from an outside scalable encoder was available. The Annex G
        rules rest on the standard's typed figures and the project's decoder.
    * - README; verification
-     - ECO rounds time changed nets on placement estimates until the next
-       extraction; database edits stop the resizer in the same session
-       (EST-0104); antenna repair on global routes stops on a renamed cell
-       (DRT-9419). 6,347 tie cells; 59,984 placed cells in the signed-off
-       build, fill not counted, against 32,000 planned (ceiling 64,000). DRC is clean, but density was not checked.
+     - Post-route and closing-stage sessions time changed nets on placement
+       estimates until the next extraction; database edits stop the resizer
+       in the same session (EST-0104); antenna repair on global routes stops
+       on a renamed cell (DRT-9419). 6,347 tie cells; 59,538 placed cells in
+       release 1.1's build (59,984 in release 1.0's), fill not counted,
+       against 32,000 planned (ceiling 64,000). DRC is clean, but density was
+       not checked.
        The gate-level runs have no delays, and the isolation run codes lane 0
        only.
 

@@ -56,9 +56,16 @@ What changed since release 1.0
   outputs, and delay cells for the core reset synchroniser's removal in
   shift, for five hold paths at scan inputs and for one at a data input.
   The stage's helper ``buffer_load_pins`` stops on an empty pin list.
-- ``scripts/ir_map.py`` maps of release 1.1's run (``runs/18_ir_*.png``), and
-  its utilization, clock tree and scan chain reports
-  (``runs/18_final_reports.txt``).
+- ``scripts/ir_map.py`` maps of release 1.1's run (``runs/18_ir_VDD.png``,
+  ``runs/18_ir_VDD_EN.png``, ``runs/18_ir_VSS.png``), and its utilization,
+  clock tree and scan chain reports (``runs/18_final_reports.txt``).
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bash .ci/run`` (``make ci`` with ``CI=true`` and an empty ``HOME``) passed
+on clean clones of 99a56f5 (810 s) and c1c8c7d (732 s), 5 steps passed and
+0 failed each. The commits after c1c8c7d change only documents.
 
 Rebuild from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -130,6 +137,14 @@ repair (OpenROAD's crashed there), and its edits name cells of this chain, so
 any change before the closing stage needs them read again. DR-20 (a slice
 count without a slice number) and DR-23 (the switched region's extension,
 missed in three attempts) stay open. The README lists each.
+
+Review finding DR-27 is a deviation from the specification. An empty
+``SLICE_BYTESn`` queue must read as zero (:doc:`interface`, "Counters and
+slice byte counts"), but release 1.1 returns bit 31 clear with a stale byte
+count in bits 23:0, the count left in the queue's head slot. The released
+testbench compares empty reads under the mask ``32'h8000_0000`` only. Release
+1.2's ECO fixes it, together with a slice number in each count for DR-20
+(DR-28 to DR-31, :doc:`design_review`).
 
 Release 1.0
 -----------
@@ -245,3 +260,136 @@ from lane 1's binarizer into its context selector met through later capture
 clocks, no setup repair in the closing stage (OpenROAD's crashed there),
 DR-20 (a slice count without a slice number) and DR-23 (the switched region's
 extension, missed in three attempts). The README lists each.
+
+Before release 1.0
+------------------
+
+The RTL of commit e474ab2 has been frozen since the first full pass. The
+passes that followed changed the flow only (rows 13 to 27 of
+``runs/runs.rst``). Each pass's record holds its figures, and this section
+keeps the path and the figures that no record gives.
+
+RTL freeze
+~~~~~~~~~~
+
+The whole sign-off run of the second full pass gave no reason for an RTL
+change. Its failures lay in the layout's timing, clocks and routing, where the
+flow still had steps to take (repairs on extracted parasitics, hold repair in
+shift mode, a detailed route to its end), and none was traced to the RTL.
+With ideal clocks every path met timing after placement (WNS +0.005 ns,
+:doc:`../runs/07_first_full_pass`).
+
+On the fourth pass the worst setup path ran from lane 2's output FIFO pointers
+through the idle detection and its clamp to ``u_regs.u_core.lane_idle_q[2]``
+(-1.56 ns at sign-off, :doc:`../runs/10_fourth_pass`). Registering the idle
+flag inside the lane is the RTL change that this report would have justified.
+It was not made, because on the fifth pass the slow-driver buffers after the
+two weak gates on long wires and the balanced clock tree took the path out of
+the failing set. The worst setup path then lay inside lane 1, in its
+context selector (-0.489 ns, and -0.289 ns after the second ECO round,
+:doc:`../runs/12_second_eco`). The areas at freeze and the outline
+derived from them are in :doc:`floorplan`, "Outline".
+
+ECO rounds
+~~~~~~~~~~
+
+From the fifth pass to the fourth ECO round (rows 20 to 24), the routed
+database was repaired by four ECO rounds, each a stage script of its own that
+read the round before. They are recorded in :doc:`../runs/11_fifth_pass`,
+:doc:`../runs/12_second_eco`, :doc:`../runs/14_third_eco` and
+:doc:`../runs/15_fourth_eco`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Work
+     - Figures that the records do not hold
+   * - first
+     - extraction of the routed database, repairs on it, the changed nets
+       routed again
+     - on the fourth pass's routed database setup read -2.108 ns on the
+       placement estimate and -1.563 ns on the extraction, which equals
+       sign-off's
+   * - second
+     - antenna diodes beside every gate of a violating net, buffers for clock
+       gates with slow outputs, clock sink buffers, shift-mode port timing,
+       rebuffer chains removed, a delay cell for the core reset synchroniser's
+       removal, and a diode stage
+     - a diode's 2.0 um2 of diffusion raises the kit's cumulative ratio limit
+       from 200 to over 3,200; with a diode at the violating gate alone, one
+       of the nets that broke the rule again (``net12690``) had a violation at
+       one of seven buffer inputs before and at two others after
+   * - third
+     - every added, moved or resized cell placed in the nearest gap on its
+       side of the region's edge; clock edits in a session of their own;
+       a ``buf_8`` in front of a gate that breaks the antenna rule beside its
+       diode
+     - lane 1's output FIFO gate ``u_sw/u_lane1.g10`` stood in the region's
+       one row under the SRAMs, its clock coming from 480 um above, and drove
+       180 fF (0.98 ns at the slow corner); its 38 port registers were up to
+       1.06 ns after the core clock's mean in the build of 37b16b6 and within
+       0.15 ns of it after the round. The ``buf_8`` input has 0.73 um2 of gate
+       area against 0.18 to 0.24 um2 for most inputs
+   * - fourth
+     - far-sink clock buffers with registers over 200 um away made
+       ``buf_16``, then the third round's repairs and antenna stage again
+     - none beyond :doc:`../runs/15_fourth_eco`
+
+Across the rounds, antenna nets went from 260 on the fifth pass to 17 in the
+build of 37b16b6, 5 after the third round and 3 after the fourth. The
+crossing into ``u_regs.u_core.access_read_data[5]`` (-0.535 ns in the build of
+37b16b6) and iso setup were met from the third round on, and so was hold in
+func and iso at every corner. The fourth round's whole sign-off run ended
+``SIGNOFF FAIL`` with antenna, slack and clocks open and electrical failing
+only on its pending row (``runs/15_signoff.txt``).
+
+Two flow changes of that period carry over to the present flow. Legalizing
+each side of the switched region in a pass of its own took the balanced
+tree's global routing stage from moving 8,427 unchanged cells over 50 um (up
+to 806 um) to 0.4 um on average. Extracted parasitics written and read with
+sign-off's divider made the flow's extracted setup equal sign-off's (-0.489 ns
+on the fifth pass).
+
+Sixth pass and closing stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth pass (:doc:`../runs/16_sixth_pass`) carries the fixes of review
+findings DR-21 to DR-26: the clock tree built again with ``clk`` on the south
+edge, the isolation synchroniser's first stage beside the ``pwr_iso_en`` pin,
+the power run over the coding window, one post-route stage in place of the
+four ECO rounds, and antenna repair on the global routes. Its fourth build
+(flow 376b678, row 27) ended ``SIGNOFF OPEN`` with setup -0.362 ns, 9 clock
+pins over 150 ps, 3 antenna nets and one SRAM output over its capacitance
+limit.
+
+The closing stage (commits 15e37ca to 8dc6fc5, :doc:`../runs/17_closing_stage`)
+took that build's last post-route database through named edits read off the
+sign-off report, electrical and hold repair where needed, and antenna sessions
+with diodes on either side of the region's edge. Four builds of the stage led
+to release 1.0 (rows 28 to 30). The fourth round's chain, kept as the flow
+variant ``eco4`` until then, was removed once the closing stage's build beat
+it in every class, and git keeps it.
+
+Cell counts and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - instances of the synthesized netlist
+     - 51,393 in ``make synth``'s report (41,357 logic cells, 3,676 buffers,
+       6,347 ties); 51,380 in sign-off's count
+     - ``make synth`` and the whole sign-off run, RTL e474ab2
+   * - line and branch coverage, mutants
+     - first met in ``signoff run --only coverage`` and ``--only mutants``
+     - commit 2b4246e
+   * - utilization of the netlist over the L
+     - 51.8%
+     - ``make check-targets`` in CI, commit e742a1b
+   * - CI on clean clones
+     - 5 passed and 0 failed each
+     - e6deec5, 72f2e6c, 3dd139c, a69a143, 6c0f046 and 4cd95dc
