@@ -369,8 +369,9 @@ reset also ends with an ERROR response.
      - RO, pops
      - core
      - 0
-     - 31 valid, 23:0 byte count of the oldest completed slice of lane N;
-       a read with bit 31 set removes that entry
+     - 31 valid, 30:24 slice number (from release 1.2), 23:0 byte count of
+       the oldest completed slice of lane N; a read with bit 31 set removes
+       that entry
    * - 0x2000 to 0x3FFC
      - ``TABLE``
      - RW
@@ -410,16 +411,38 @@ Counters and slice byte counts
 
 A read of ``BINSn``, ``BYTESn`` or ``SLICESn`` returns a snapshot that the core
 side takes while the access waits, so every bit of the value belongs to one
-``clk_core`` cycle. The counters wrap around and are cleared by ``rst_n`` and
-while the lane's enable bit is 0. Registers of lanes 1 and 2 read as zero while
+``clk_core`` cycle. The counters wrap around and are cleared by ``rst_n``,
+while the lane's enable bit is 0 and, for lanes 1 and 2, while those lanes are
+isolated, so a power cycle of ``VDD_EN`` clears them too. Registers of lanes 1 and 2 read as zero while
 those lanes are isolated.
 
 A read of ``SLICE_BYTESn`` returns the oldest entry of the lane's slice-count
 queue with bit 31 set and removes it from the queue in the same access. An
-empty queue reads as zero and nothing is removed. A slice that ends while the
-read waits is queued behind the entry returned. When a slice ends with eight
-entries queued, its count is dropped, ``SLICESn[31]`` is set, and
-``SLICESn[15:0]`` still counts it.
+empty queue reads as zero in all 32 bits and nothing is removed. A slice that
+ends while the read waits is queued behind the entry returned. When a slice
+ends with eight entries queued, its count is dropped, ``SLICESn[31]`` is set,
+and ``SLICESn[15:0]`` still counts it.
+
+From release 1.2, bits 30:24 of an entry hold the slice's number: bits 6:0 of
+the ``SLICESn[15:0]`` count that includes the slice, taken when the entry is
+queued. The first slice after the lane's numbering starts is number 1, and
+the number wraps from 127 to 0. Between two resets of the lane, the numbers of
+two consecutive entries read differ by one plus the number of counts lost
+between them, modulo 128. A count is lost in two ways:
+
+- it is dropped on a full queue, and ``SLICESn[31]`` is set;
+- an ``hresetn`` assertion abandons a ``SLICE_BYTESn`` read after the core side
+  has removed its entry, and ``SLICESn[31]`` stays clear. Software sees such a
+  loss only as a gap in the numbers.
+
+The queue is cleared and numbering starts again at 1 after a core reset, while
+the lane's enable bit is 0 and, for lanes 1 and 2, after a power cycle of
+``VDD_EN``. A lane can go idle, and lanes 1 and 2 can be powered down, with
+entries still unread, which are then lost with the queue. In release 1.1,
+bits 30:24 read as zero, and an empty queue reads with bit 31 clear but with
+a stale byte count in bits 23:0, the one left in the queue's head slot by
+the entry eight places earlier, or zero if that slot has not been written
+since the lane's reset (review finding DR-27).
 
 Table window
 ~~~~~~~~~~~~
