@@ -791,7 +791,7 @@ checks run in ``make signoff`` and not in CI.
        always-on flip-flop, latch or clock gate or a block output, and the
        base-layer stream is bit-exact.
    * - ``four-state``
-     - ``GATE_LEVEL``, ``GATE_NETLIST``
+     - ``GATE_LEVEL``, ``GATE_NETLIST``, ``GATE_DESIGN``
      - Once both resets have been asserted, no control output is unknown.
    * - ``power-cycle``
      - ``GATE_NETLIST``, ``POWER_CASE``, ``POWER_SLICES``
@@ -805,6 +805,39 @@ checks run in ``make signoff`` and not in CI.
 Each bench ends with a line holding ``PASS`` or ``FAIL``, each target prints
 its run time, and make stops with an error on any failure. The logs are kept
 in ``build/gate``.
+
+The checks can be pointed at another build. ``GATE_FLOW_BUILD`` is the flow's
+build folder (``build/incana_ec``), from which ``GATE_NETLIST`` and
+``SCAN_REPORT`` are taken, and ``GATE_BUILD`` holds the logs. The RTL run of
+``four-state`` reads the files of the design file ``GATE_DESIGN``
+(``design.json``). The benches are read from ``GATE_BENCH`` (``tests/gate``)
+and the cases from ``GATE_CASES`` (``tests/cases``). ``make eco-gate`` runs
+``scan-flush``, ``iso-sim``, ``four-state``, ``power-cycle`` and
+``four-state GATE_LEVEL=1`` on release 1.2's ECO build with the values below.
+Its RTL run reads the patched copy of the RTL that ``make eco-src`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - ``eco-gate``
+   * - ``GATE_FLOW_BUILD``
+     - ``build/incana_ec_eco``
+   * - ``GATE_BUILD``
+     - ``build/gate_eco``
+   * - ``GATE_DESIGN``
+     - ``eco/design.json``
+   * - ``SCAN_REPORT``
+     - ``build/incana_ec_eco/reports/eco_scan_chains.rpt``, the chain
+       report of the ECO's scan session
+   * - ``SLICE_NUMBERS``
+     - 1
+
+With ``SLICE_NUMBERS=1`` the isolation run and the power cycle give their
+benches ``+slice_numbers``, and they check the slice numbers in bits 30:24 of
+``SLICE_BYTESn`` as :doc:`interface` defines them ("Counters and slice byte
+counts"). Without it both benches expect those bits to be zero, as in release
+1.1, and the power cycle checks only bit 31 of an empty queue's read.
 
 Cell models
 ~~~~~~~~~~~
@@ -863,8 +896,8 @@ switched chains. Each chain is fed 32 random bits of its own as a marker and
 then a one in every 64 bits. The sparse ones keep the functional logic quiet,
 which cut the run time by about 40% against a random pattern, and the marker
 shows a chain that is swapped with another or whose length is wrong. The bench
-shifts
-for twice the longest chain. From edge ``L`` of a chain of length ``L`` on,
+shifts for twice the longest chain, and it takes chains of up to 4,096
+flip-flops. From edge ``L`` of a chain of length ``L`` on,
 ``scan_out[k]`` must equal the bit that entered ``L`` edges earlier, over as
 many bits as the longest chain holds, and an unknown counts as a mismatch.
 
@@ -913,7 +946,9 @@ throughout.
      - ``ID``, ``CTRL`` and ``STATUS`` (0x0000_001F, isolation and all lanes
        idle) read as specified. ``BINS0`` (whole case only), ``BYTES0``,
        ``SLICES0`` and the ``SLICE_BYTES0`` entries match the case, and every
-       counter and queue register of lanes 1 and 2 reads 0.
+       counter and queue register of lanes 1 and 2 reads 0. With
+       ``+slice_numbers`` the entries are numbered from 1, and the read
+       after the last one returns 0.
 
 Power cycle run
 ~~~~~~~~~~~~~~~
@@ -998,6 +1033,12 @@ of each step.
        ``BYTES`` and ``SLICES`` of lanes 1 and 2 count both runs or only
        the one after the restart, and their ``SLICE_BYTESn`` queues hold
        the slices after the restart.
+   * - Slice numbers (``+slice_numbers``)
+     - Lane 0 is not reset by the power cycle, so its entries are
+       numbered from 1 without a break (1 to 5 with the default
+       ``POWER_SLICES``). ``SLICES1`` and ``SLICES2`` restart at the power
+       cycle, and the entries of lanes 1 and 2 after it are numbered from 1
+       again. Each queue reads 0 in all 32 bits once it is empty.
 
 The bench stops at the tenth error, an AHB transfer fails after 2,000
 ``hclk`` cycles, and ``POWER_TIMEOUT`` (1,800 s) ends a run that hangs.
@@ -1157,6 +1198,51 @@ netlist reading and compilation, on one thread.
        sequential cells, 7 always-on memories and every output known, all
        three streams bit-exact.
      - not timed
+   * - ``1_synth`` of release 1.2's ECO RTL
+     - ``iso-sim`` with ``SLICE_NUMBERS=1``
+     - Pass. 313 nets leave ``u_sw``, the 14 slice-number outputs among
+       them at ``u_iso.g_low[297]`` to ``g_low[310]``, all 313 forced;
+       3,146 always-on sequential cells watched; entry 1 of
+       ``SLICE_BYTES0`` numbered 1, and the empty queue reads 0.
+     - 56 s
+   * - ``1_synth`` of release 1.2's ECO RTL
+     - ``power-cycle`` with ``SLICE_NUMBERS=1``
+     - Pass. 313 outputs forced, 4,802 switched sequential cells lose
+       their state. Lane 0 numbered 1 to 5 through the power cycle, lanes
+       1 and 2 restart at 1, and every empty queue reads 0.
+     - 90 s
+   * - ``1_synth`` of release 1.2's ECO RTL
+     - ``power-cycle`` with ``SLICE_NUMBERS=1`` and ``POWER_SLICES="+iso_slices=2
+       +run_slices=2 +down_slices=1 +restart_slices=3"``
+     - Pass. Lane 0 numbered 1 to 8, lanes 1 and 2 1 to 3 after the
+       restart.
+     - 109 s
+   * - RTL of release 1.2's ECO
+     - ``four-state``
+     - Pass.
+     - 2 s
+   * - ``5_eco_repaired`` of release 1.2's ECO build
+     - ``eco-gate``
+     - Pass, all five. Chains of 1,027, 1,026, 1,026 and five of 940
+       flip-flops as in ``eco_scan_chains.rpt``, 2,054 shift cycles. 329
+       nets leave ``u_sw`` and 313 always-on inputs are forced, the 14
+       clamps ``g_low[297]`` to ``g_low[310]`` among them, each fed by an
+       ECO cell in ``u_sw`` (``eco_g_14`` to ``eco_g_196``). The power
+       cycle forces 311 outputs, and lane 0 is numbered 1 to 5 through it
+       while lanes 1 and 2 restart at 1.
+     - 68 s, 72 s, 2 s, 98 s and 13 s
+   * - eight shift registers of 1,027, 1,026, 1,025, 939, 938, 939, 938
+       and 939 flip-flops in place of the netlist
+     - ``scan_tb`` alone
+     - Pass, 2,054 shift cycles.
+     - under 1 s
+
+The release 1.1 checks were run again on a rebuild of 99a56f5's final netlist
+once the gate-level checks had taken their variables for other builds. They
+gave the results above in 55 s (``scan-flush``), 55 s (``iso-sim``), 2 s and
+10 s (``four-state``) and 76 s (``power-cycle``). The logs of the isolation
+run and the power cycle equal those of release 1.1's own benches on the same
+netlist, apart from the file names and line numbers.
 
 Each check was shown once to fail on a broken input.
 
@@ -1200,6 +1286,17 @@ Each check was shown once to fail on a broken input.
        (``u_iso.g_low[106]``)
      - Fail through the structure check only. The simulation passes,
        because ``u_init`` reads the set only with the request.
+   * - ``scan_tb``
+     - the shift registers above with chain 7 given as 938 long
+     - Fail, with 51 mismatches on chain 7.
+   * - ``power-cycle`` with ``SLICE_NUMBERS=1``
+     - ``6_final`` of release 1.1 (a rebuild of 99a56f5), whose slice
+       numbers read 0
+     - Fail with seven errors, one for each entry read, starting with
+       ``SLICE_BYTES0 reads 0x80000020 for the case's slice 0: slice number
+       0, expected 1``. The empty queues read 0 in this run, since their
+       head slots had not been written since the lanes' reset. Release
+       1.1's ``1_synth`` fails in the same way.
 
 Findings on the placed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,12 @@
 PYTHON ?= python3
-GATE_NETLIST ?= build/incana_ec/6_final.v
-SCAN_REPORT ?= build/incana_ec/reports/scan_chains.rpt
+# a check runs on the build in GATE_FLOW_BUILD and writes its logs in GATE_BUILD
+GATE_FLOW_BUILD ?= build/incana_ec
+GATE_BUILD ?= build/gate
+GATE_NETLIST ?= $(GATE_FLOW_BUILD)/6_final.v
+SCAN_REPORT ?= $(GATE_FLOW_BUILD)/reports/scan_chains.rpt
+GATE_DESIGN ?= design.json
+GATE_BENCH ?= tests/gate
+GATE_CASES ?= tests/cases
 ISO_CASE ?= mixed
 ISO_SLICES ?= 1
 POWER_CASE ?= short_slices
@@ -10,8 +16,9 @@ POWER_SLICES ?= +iso_slices=2 +run_slices=1 +down_slices=1 +restart_slices=1
 POWER_TIMEOUT ?= 1800
 BYPASS_CLAMP ?= u_iso.g_low[108].u_clamp
 GATE_LEVEL ?= 0
+# release 1.2 numbers the slices in SLICE_BYTESn[30:24]; release 1.1 reads zero there
+SLICE_NUMBERS ?= 0
 
-GATE_BUILD := build/gate
 GATE_TOP := incana_ec
 GATE_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 GATE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -21,9 +28,10 @@ GATE_LIBERTY := $(GATE_CELLS) \
 GATE_SRAM_MODELS := $(addprefix $(GATE_SRAM)/verilog/, \
   RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-GATE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GATE_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GATE_DESIGN)"))["files"]))')
 GATE_IVERILOG := iverilog -g2012 -DFUNCTIONAL
 GATE_NETLIST_TOOL := $(PYTHON) tests/gate/netlist.py
+GATE_PLUSARGS := $(if $(filter 1,$(SLICE_NUMBERS)),+slice_numbers)
 
 # run time of a check, from the start file that its first step writes
 gate_start = mkdir -p $(GATE_BUILD)/$(1) && date +%s > $(GATE_BUILD)/$(1)/start
@@ -31,8 +39,8 @@ gate_time = echo "$@: $$(( $$(date +%s) - $$(cat $(GATE_BUILD)/$(1)/start) )) s"
 
 .PHONY: scan-flush iso-sim power-cycle gate-bypass four-state gate-netlist gate-models
 
-# the netlist of any database of the flow, build/gate/NAME.v from build/incana_ec/NAME.odb
-$(GATE_BUILD)/%.v: build/$(GATE_TOP)/%.odb
+# the netlist of any database of the flow, build/gate/NAME.v from build/incana_ec/NAME.odb by default
+$(GATE_BUILD)/%.v: $(GATE_FLOW_BUILD)/%.odb
 	@mkdir -p $(GATE_BUILD)
 	FLOW_IN=$< FLOW_OUT=$@ openroad -exit -no_splash scripts/netlist_from_odb.tcl
 
@@ -49,7 +57,7 @@ scan-flush: gate-netlist gate-models
 	@rm -f $(GATE_BUILD)/scan/scan.log
 	$(GATE_NETLIST_TOOL) chains $(GATE_NETLIST) $(GATE_BUILD)/scan/chains.args --liberty $(GATE_LIBERTY) \
 	  $(if $(SCAN_REPORT),--report $(SCAN_REPORT))
-	$(GATE_IVERILOG) -o $(GATE_BUILD)/scan/scan.vvp -s scan_tb tests/gate/scan_tb.sv $(GATE_NETLIST) \
+	$(GATE_IVERILOG) -o $(GATE_BUILD)/scan/scan.vvp -s scan_tb $(GATE_BENCH)/scan_tb.sv $(GATE_NETLIST) \
 	  $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
 	vvp -n $(GATE_BUILD)/scan/scan.vvp $$(cat $(GATE_BUILD)/scan/chains.args) > $(GATE_BUILD)/scan/scan.log
 	@cat $(GATE_BUILD)/scan/scan.log
@@ -64,9 +72,9 @@ iso-sim: gate-netlist gate-models
 	$(GATE_NETLIST_TOOL) isolation $(GATE_NETLIST) $(GATE_BUILD)/iso/isolation.svh --liberty $(GATE_LIBERTY) \
 	  || touch $(GATE_BUILD)/iso/structure.failed
 	$(GATE_IVERILOG) -DGATE_ZERO_INIT -I $(GATE_BUILD)/iso -o $(GATE_BUILD)/iso/iso.vvp -s iso_tb \
-	  tests/gate/iso_tb.sv $(GATE_NETLIST) $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
-	vvp -n $(GATE_BUILD)/iso/iso.vvp +case=tests/cases/$(ISO_CASE) $(if $(ISO_SLICES),+slices=$(ISO_SLICES)) \
-	  > $(GATE_BUILD)/iso/iso.log
+	  $(GATE_BENCH)/iso_tb.sv $(GATE_NETLIST) $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
+	vvp -n $(GATE_BUILD)/iso/iso.vvp +case=$(GATE_CASES)/$(ISO_CASE) $(if $(ISO_SLICES),+slices=$(ISO_SLICES)) \
+	  $(GATE_PLUSARGS) > $(GATE_BUILD)/iso/iso.log
 	@grep -v 'Not enough words' $(GATE_BUILD)/iso/iso.log
 	@$(call gate_time,iso)
 	@test ! -e $(GATE_BUILD)/iso/structure.failed || \
@@ -84,9 +92,9 @@ power-cycle: gate-netlist gate-models
 	$(GATE_NETLIST_TOOL) power $(GATE_NETLIST) $(GATE_BUILD)/$(POWER_RUN)/power.svh --liberty $(GATE_LIBERTY) \
 	  || touch $(GATE_BUILD)/$(POWER_RUN)/structure.failed
 	$(GATE_IVERILOG) -DGATE_ZERO_INIT -I $(GATE_BUILD)/$(POWER_RUN) -o $(GATE_BUILD)/$(POWER_RUN)/power.vvp \
-	  -s power_tb tests/gate/power_tb.sv $(GATE_NETLIST) $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
-	timeout $(POWER_TIMEOUT) vvp -n $(GATE_BUILD)/$(POWER_RUN)/power.vvp +case=tests/cases/$(POWER_CASE) \
-	  $(POWER_SLICES) > $(GATE_BUILD)/$(POWER_RUN)/power.log
+	  -s power_tb $(GATE_BENCH)/power_tb.sv $(GATE_NETLIST) $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
+	timeout $(POWER_TIMEOUT) vvp -n $(GATE_BUILD)/$(POWER_RUN)/power.vvp +case=$(GATE_CASES)/$(POWER_CASE) \
+	  $(POWER_SLICES) $(GATE_PLUSARGS) > $(GATE_BUILD)/$(POWER_RUN)/power.log
 	@grep -v 'Not enough words' $(GATE_BUILD)/$(POWER_RUN)/power.log
 	@$(call gate_time,$(POWER_RUN))
 	@test ! -e $(GATE_BUILD)/$(POWER_RUN)/structure.failed || \
@@ -105,18 +113,26 @@ ifeq ($(GATE_LEVEL),1)
 four-state: gate-netlist gate-models
 	@$(call gate_start,four_state)
 	@rm -f $(GATE_BUILD)/four_state/reset.log
-	$(GATE_IVERILOG) -o $(GATE_BUILD)/four_state/reset.vvp -s reset_tb tests/gate/reset_tb.sv $(GATE_NETLIST) \
+	$(GATE_IVERILOG) -o $(GATE_BUILD)/four_state/reset.vvp -s reset_tb $(GATE_BENCH)/reset_tb.sv $(GATE_NETLIST) \
 	  $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
 else
-four-state:
+four-state: $(GATE_RTL)
 	@$(call gate_start,four_state)
 	@rm -f $(GATE_BUILD)/four_state/reset.log
 	GATE_TOP=$(GATE_TOP) GATE_RTL="$(GATE_RTL)" GATE_LIBERTY="$(GATE_LIBERTY)" GATE_OUT=$(GATE_BUILD)/four_state/rtl.v \
 	  TMPDIR=/tmp yosys -q -l $(GATE_BUILD)/four_state/elaborate.log -c tests/gate/elaborate.tcl
-	$(GATE_IVERILOG) -o $(GATE_BUILD)/four_state/reset.vvp -s reset_tb tests/gate/reset_tb.sv \
+	$(GATE_IVERILOG) -o $(GATE_BUILD)/four_state/reset.vvp -s reset_tb $(GATE_BENCH)/reset_tb.sv \
 	  $(GATE_BUILD)/four_state/rtl.v tests/models/sg13g2_cells.v $(GATE_SRAM_MODELS)
 endif
 	vvp -n $(GATE_BUILD)/four_state/reset.vvp > $(GATE_BUILD)/four_state/reset.log
 	@cat $(GATE_BUILD)/four_state/reset.log
 	@$(call gate_time,four_state)
 	@grep -q '^FOUR-STATE PASS' $(GATE_BUILD)/four_state/reset.log || { echo "$@: FAIL"; exit 1; }
+
+# release 1.2's ECO build, with its own netlist, chain report and patched RTL (make eco-src writes the RTL)
+GATE_ECO := GATE_FLOW_BUILD=build/incana_ec_eco GATE_BUILD=build/gate_eco GATE_DESIGN=eco/design.json \
+  SCAN_REPORT=build/incana_ec_eco/reports/eco_scan_chains.rpt SLICE_NUMBERS=1
+.PHONY: eco-gate
+eco-gate:
+	$(MAKE) --no-print-directory scan-flush iso-sim four-state power-cycle $(GATE_ECO)
+	$(MAKE) --no-print-directory four-state GATE_LEVEL=1 $(GATE_ECO)

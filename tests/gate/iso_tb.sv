@@ -131,6 +131,7 @@ module iso_tb;
   reg     checking = 1'b0;
   reg [31:0] value;
   reg        response;
+  reg        slice_numbers;
   reg [8*256-1:0] folder;
 
   task automatic error(input string message);
@@ -326,6 +327,7 @@ module iso_tb;
       $finish;
     end
     load_case(folder);
+    slice_numbers = $test$plusargs("slice_numbers");
 
     // isolated and unpowered from the start
     clear_memories;
@@ -381,8 +383,12 @@ module iso_tb;
     end
     expect_register(32'h0014, byte_count);
     expect_register(32'h0018, slice_count | (slice_count > 8 ? 32'h8000_0000 : 32'd0));
+    // with +slice_numbers an entry carries its slice number in 30:24, and the empty queue reads zero
     for (word = 0; word < slice_count && word < 8; word = word + 1) begin
-      expect_register(32'h001C, 32'h8000_0000 | slice_bytes[word]);
+      expect_register(32'h001C, 32'h8000_0000 | (slice_numbers ? word + 1 : 0) << 24 | slice_bytes[word]);
+    end
+    if (slice_numbers) begin
+      expect_register(32'h001C, 32'd0);
     end
     for (lane = 1; lane < 3; lane = lane + 1) begin
       for (word = 0; word < 4; word = word + 1) begin

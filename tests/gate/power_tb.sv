@@ -148,6 +148,7 @@ module power_tb;
   reg [31:0] counts [0:2];
   reg        response;
   reg        restarted;
+  reg        slice_numbers;
   reg [8*256-1:0] folder;
 
   // the run stops at the tenth error, since an unknown that escapes the clamps reports at every edge and
@@ -513,6 +514,36 @@ module power_tb;
     end
   endfunction
 
+  // an entry of SLICE_BYTESn, whose bits 30:24 hold the slice number with +slice_numbers and are zero without it
+  task automatic expect_entry(input integer lane, input integer slice, input integer number);
+    reg [31:0] value;
+    reg        response;
+    reg [6:0]  expected;
+    begin
+      expected = slice_numbers ? number[6:0] : 7'd0;
+      ahb_transfer(32'h001C + 32'h10 * lane, 1'b0, 32'd0, value, response);
+      if (response !== 1'b0 || value[31] !== 1'b1 || value[23:0] !== slice_bytes[lane * MAX_SLICES + slice]) begin
+        error($sformatf("SLICE_BYTES%0d reads 0x%08h, response %b, expected bit 31 and %0d bytes of the case's slice %0d",
+                        lane, value, response, slice_bytes[lane * MAX_SLICES + slice], slice));
+      end
+      if (value[30:24] !== expected) begin
+        error($sformatf("SLICE_BYTES%0d reads 0x%08h for the case's slice %0d: slice number %0d, expected %0d", lane,
+                        value, slice, value[30:24], expected));
+      end
+    end
+  endtask
+
+  // an empty queue reads zero in all 32 bits with +slice_numbers; release 1.1 leaves a stale byte count in 23:0
+  task automatic expect_empty(input integer lane);
+    begin
+      if (slice_numbers) begin
+        expect_register(32'h001C + 32'h10 * lane, 32'd0);
+      end else begin
+        expect_masked(32'h001C + 32'h10 * lane, 32'd0, 32'h8000_0000);
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", folder)) begin
       $display("POWER FAIL: no +case");
@@ -523,6 +554,7 @@ module power_tb;
     if (!$value$plusargs("run_slices=%d", run_slices)) run_slices = 1;
     if (!$value$plusargs("down_slices=%d", down_slices)) down_slices = 1;
     if (!$value$plusargs("restart_slices=%d", restart_slices)) restart_slices = 1;
+    slice_numbers = $test$plusargs("slice_numbers");
     load_case(folder);
     if (iso_slices + run_slices + down_slices + restart_slices > slice_count[0] || run_slices < 1 ||
         restart_slices < 1 || run_slices + restart_slices > slice_count[1] ||
@@ -653,9 +685,9 @@ module power_tb;
     expect_register(32'h0014, lane_bytes(0, 0, offered[0]));
     expect_register(32'h0018, offered[0]);
     for (index = 0; index < offered[0]; index = index + 1) begin
-      expect_register(32'h001C, 32'h8000_0000 | slice_bytes[index]);
+      expect_entry(0, index, index + 1);
     end
-    expect_masked(32'h001C, 32'd0, 32'h8000_0000);
+    expect_empty(0);
     for (lane = 1; lane < LANES; lane = lane + 1) begin
       read_register(32'h0014 + 32'h10 * lane, counts[0]);
       read_register(32'h0018 + 32'h10 * lane, counts[1]);
@@ -665,14 +697,23 @@ module power_tb;
         error($sformatf("lane %0d counters after the power cycle: BYTES %0d SLICES 0x%08h", lane, counts[0],
                         counts[1]));
       end
-      for (index = run_slices; index < offered[lane]; index = index + 1) begin
-        expect_register(32'h001C + 32'h10 * lane, 32'h8000_0000 | slice_bytes[lane * MAX_SLICES + index]);
+      if (slice_numbers && !restarted) begin
+        error($sformatf("lane %0d: SLICES%0d 0x%08h kept its count through the power cycle, so the slice numbers cannot restart at 1",
+                        lane, lane, counts[1]));
       end
-      expect_masked(32'h001C + 32'h10 * lane, 32'd0, 32'h8000_0000);
+      for (index = run_slices; index < offered[lane]; index = index + 1) begin
+        expect_entry(lane, index, index - run_slices + 1);
+      end
+      expect_empty(lane);
       $display("lane %0d counters %0s the power cycle", lane, restarted ? "restarted at" : "kept through");
       $fflush;
     end
 
+    if (errors == 0 && slice_numbers) begin
+      $display("SLICE NUMBERS: lane 0 numbered 1 to %0d through the power cycle, lanes 1 and 2 restarted at 1 in %0d slice(s) each after it, every empty SLICE_BYTESn read zero",
+               offered[0], restart_slices);
+      $fflush;
+    end
     if (errors == 0) begin
       $display("PART 2: after the power cycle lanes 1 and 2 reset, initialized and coded %0d and %0d bytes in %0d slice(s) each bit-exact, lane 0 %0d bytes in all",
                lane_bytes(1, run_slices, offered[1]), lane_bytes(2, run_slices, offered[2]), restart_slices,
