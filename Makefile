@@ -135,6 +135,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "ci: $$1 failed"; return 1; fi; \
 	}; \
 	step ci-signoff || true; \
+	step eco-ci-signoff || true; \
 	step unit || true; \
 	if step place; then step early || true; step check-targets || true; \
 	else failed=$$((failed + 2)); echo "ci: early and check-targets failed: no placed database"; fi; \
@@ -144,14 +145,22 @@ ci:
 # sign-off, with the project's own gate-level checks on the final netlist
 include tests/gate/gate.mk
 include mk/views.mk
+include mk/eco.mk
 
-signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds
+# release 1.1 and release 1.2's ECO, whose database starts from release 1.1's. The two sign-off runs go
+# side by side, each in its own folder, and each runs the gate-level checks of its own netlist after it
+SIGNOFF_JOBS := 7
+signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb
-	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco-check-targets
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK) & release=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(ECO) & eco=$$!; \
+	status=0; wait $$release || status=1; wait $$eco || status=1; exit $$status
 	$(MAKE) --no-print-directory scan-flush iso-sim four-state power-cycle
 	$(MAKE) --no-print-directory four-state GATE_LEVEL=1
+	$(MAKE) --no-print-directory eco-gate
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(BLOCK) build/signoff/$(BLOCK).early
+	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(BLOCK) build/signoff/$(BLOCK).early build/signoff/$(ECO)
 
 FORCE:
