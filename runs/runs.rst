@@ -361,3 +361,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - sign-off drc and lvs clean; 0 antenna nets
      - 1,007,329
      - :doc:`18_repeatable_chain`, ``18_signoff.txt``
+   * - 34 release 1.2 ECO, first build
+     - e474ab2 RTL with eco/rtl.patch; flow 91b2a75
+     - whole sign-off run of signoff/incana_ec_eco.toml: SIGNOFF FAIL (27 checks pass; slack, electrical, frozen and record fail, frozen passing after the except list's fix)
+     - -1.144
+     - -2.789
+     - +0.010
+     - 0
+     - sign-off drc and lvs clean; 0 antenna nets
+     - 1,026,390
+     - :doc:`19_slice_number_eco`, ``19_signoff.txt``

@@ -15,3 +15,12 @@ incana_ec,setup_slack_ns,0.03975
 incana_ec,synth_cells,51380
 incana_ec,timed_endpoints,49373
 incana_ec,wire_length_um,3.94216e+06
+incana_ec-eco,cell_area_um2,1.02639e+06
+incana_ec-eco,core_area_um2,4.7195e+06
+incana_ec-eco,die_area_um2,4.85333e+06
+incana_ec-eco,hold_slack_ns,0.010057
+incana_ec-eco,period_ns,7.3
+incana_ec-eco,power_mw,66.7204
+incana_ec-eco,setup_slack_ns,-1.14408
+incana_ec-eco,synth_cells,52054
+incana_ec-eco,wire_length_um,4.12902e+06
