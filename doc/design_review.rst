@@ -7,7 +7,7 @@ severity, the fix that the plan now carries, and the test or run that covers
 it in this repository. The state column says whether that test or run has
 passed, and on which commit. Findings DR-27 to DR-31 concern release 1.1's
 slice-count reads and the slice number that release 1.2 adds. Their fixes
-belong to release 1.2's ECO, which has not run yet, so they are open.
+belong to release 1.2's ECO, whose first build is not signed off, so they are open.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ belong to release 1.2's ECO, which has not run yet, so they are open.
      - medium
      - the ECO gates bits 30:0 of that read with ``sq_valid``
      - the ECO's testbench compares every empty read as a whole word
-     - open: release 1.2's ECO, not run yet. Release 1.1 deviates from the
+     - open: the ECO's testbench passes on the patched RTL and fails on the released one (empty reads with stale bits in four runs); the ECO's first build is not signed off (runs/19). Release 1.1 deviates from the
        specification here (README, integration notes)
    * - DR-28
      - the slice number carried in the released queue entries (``sq_queue``,
@@ -353,7 +353,7 @@ belong to release 1.2's ECO, which has not run yet, so they are open.
        same one
      - the ECO's ``[frozen]`` check and equivalence; the isolation run with
        the new outputs forced unknown
-     - open: release 1.2's ECO, not run yet
+     - open: the ECO's first build passes ``[frozen]`` (0 cells moved) and ``equiv``, and the isolation run forces the 14 new outputs (runs/19); not signed off
    * - DR-29
      - a number taken beside the count register (``cnt_slices`` at the push)
        is one low, since the count is incremented in the same cycle
@@ -362,7 +362,7 @@ belong to release 1.2's ECO, which has not run yet, so they are open.
        ``SLICESn[15:0]`` count that includes the slice
      - the ECO testbench's number check against the model on every entry;
        the first slice after each reset is number 1
-     - open: release 1.2's ECO, not run yet
+     - open: the ECO's testbench passes on the patched RTL and fails on the released one in all ten runs (slice number 0, expected 1); not signed off
    * - DR-30
      - without numbering rules a driver cannot tell a lost count from a
        numbering that started again, nor whether it can read every count
@@ -378,7 +378,7 @@ belong to release 1.2's ECO, which has not run yet, so they are open.
        with entries unread
      - the ECO testbench's gap-after-overflow, AHB-reset-during-held-read
        and per-reset first-slice tests
-     - open: release 1.2's ECO, not run yet
+     - open: the ECO's testbench passes (gap after overflow, abandoned read, first slice after each reset); not signed off
    * - DR-31
      - with the released design file, the ECO's ``rtl`` sign-off check
        compares its netlist with the released RTL and fails at the read
@@ -387,4 +387,4 @@ belong to release 1.2's ECO, which has not run yet, so they are open.
      - a design file of the ECO's own names the patched RTL and testbench
      - the ``rtl``, ``equiv`` and ``bench`` checks of the ECO's sign-off
        configuration
-     - open: release 1.2's ECO, not run yet
+     - open: the ECO's ``rtl``, ``equiv`` and ``bench`` checks pass on its first build (runs/19); not signed off

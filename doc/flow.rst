@@ -1174,6 +1174,54 @@ no copy of them.
    * - ``final.gds``
      - the layout stream
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 is made on release 1.1's final database, so that release 1.1's
+stages and their inputs stay as they are (``mk/eco.mk``, build folder
+``build/incana_ec_eco``). ``make eco-src`` copies the RTL, testbench, model,
+cases and constraints and applies ``eco/rtl.patch`` and ``eco/bench.patch``.
+The patched RTL is synthesized with ``flow/synth.tcl``, and
+``scripts/eco_cones.py`` compares that netlist with release 1.1's synthesis
+endpoint by endpoint. An endpoint whose cone differs in structure is proved
+equal by truth tables or by an ABC equivalence sweep where it can be, and
+the rest are the changed registers and clamps. The script writes their cones
+as a Tcl patch, with every net that was proved equal to a released net
+reused.
+
+The sessions of ``flow/stages/eco.tcl`` (procedures in ``flow/eco/eco.tcl``)
+each write a database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Work
+   * - ``5_eco_cones``
+     - the cones copied, the released gates that nothing reads any longer
+       swept, a clock leaf buffer of their own for each seven new flops below
+       their entries' clock gate (the kit's fanout limit of 8 leaves no room
+       on the released leaves), and every new cell placed in free sites on
+       its own side of the region's edge; no released cell moves and the
+       legalizer does not run
+   * - ``5_eco_scan``
+     - the new flops stitched into the chains of their domain, lane 0's over
+       the three always-on chains and lanes 1 and 2's over the five switched
+       ones
+   * - ``5_eco_routed``
+     - the nets that lost their wires routed again
+   * - ``5_eco_repaired_1``, ``_2``
+     - on the extraction of the database before, slew, capacitance and slow
+       drivers on the failing paths through the touched nets, and hold where
+       it misses; no setup repair, which crashed in the closing stage
+   * - ``5_eco_antennas_1``, ``_2``
+     - diodes or buffers for every net over the antenna rule
+   * - ``6_final``
+     - release 1.1's final stage: fill, DEF, netlist, extraction and GDS
+
+``make eco-check-targets`` runs the target check on the ECO's final database,
+and ``make eco-gate`` the gate-level checks on its netlist.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 is a functional ECO on release 1.1's final database. Bits 30:24
+of ``SLICE_BYTESn`` hold the slice's number, and an empty queue reads as zero
+in all 32 bits (:doc:`interface`, "Counters and slice byte counts"; review
+findings DR-27 to DR-31). Release 1.1's RTL, testbench, design file and flow
+stay as they are, so ``make`` still rebuilds it. The ECO's RTL and testbench
+changes are ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src``
+applies to a copy under ``build/incana_ec_eco/src``. ``eco/design.json``
+names the patched copy, and ``signoff/incana_ec_eco.toml`` signs it off with
+the locked limits, a ``[frozen]`` table on release 1.1's final database and
+goals on the cells added, removed and moved.
+
+It is not released. The first build of ``make eco`` (row 34,
+:doc:`../runs/19_slice_number_eco`) passes DRC, LVS, equivalence, the
+testbench, coverage, mutants, ``[frozen]`` (no released cell moved) and the
+gate-level checks, and misses setup by 1.144 ns on lane 2's new read path
+and two electrical limits on rerouted nets. A driver of release 1.1 must
+keep reading only bit 31 of an empty ``SLICE_BYTESn``.
+
+Wall time on this host, 15 cores. Release 1.1 rebuilt from empty folders in
+this checkout by ``make final``: synthesis and floorplan 1.7 min, placement
+8.4, clock tree 6.2, global route 30.2, detailed route 28.1, post-route
+rounds 27.3, closing stage 17.7, final stage and GDS 3.5, in all 2 h 03 min;
+its final DEF and netlist have release 1.1's MD5 sums. Its whole sign-off
+run took 26 min at ``-j 6``. The ECO's sessions took about 40 min
+(:doc:`../runs/19_slice_number_eco`) and its whole sign-off run 32 min at
+``-j 6``. A clean-checkout ``make signoff`` of both releases has not been
+run. On the slower host of 15 cores where a clean checkout of release 1.1
+took 5 h 15 min (3 h 55 min to its GDS), twice this host's ECO time and
+sign-off runs side by side would take the whole past six hours, so the
+ECO's route session (13 min here) and the sign-off runs are the stages to
+shorten.
+
 Release 1.1
 -----------
 

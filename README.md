@@ -22,6 +22,18 @@ release 1.0, which no clean checkout rebuilt. The
 [release notes](doc/release_notes.rst) cover both releases and the work
 before them.
 
+**Release 1.2 is in progress and not signed off.** It is an ECO on release
+1.1's final database that adds a slice number to `SLICE_BYTESn[30:24]` and
+reads an empty queue as zero (DR-27 to DR-31): the RTL and testbench changes
+are patches in `eco/`, `make eco` builds the ECO's database, and
+`signoff/incana_ec_eco.toml` is its own sign-off configuration. Its first
+build (row 34, [runs/19](runs/19_slice_number_eco.rst), flow commit 91b2a75)
+ended `SIGNOFF FAIL` with 27 checks passing: setup misses by 1.144 ns on the
+new read path, and two nets that the ECO rerouted are just over their slew
+and load limits. Both stand in `signoff/pending`.
+`bash .ci/run` passed on a clean clone of 91b2a75 (6 passed, 0 failed,
+17 min).
+
 ## Targets and results
 
 Row 33 is the whole sign-off run of release 1.1's build (excerpt
@@ -65,8 +77,13 @@ Closed:
 Open:
 
 - DR-27 (empty slice-count reads) and DR-28 to DR-31 (a slice number in
-  each count, which answers DR-20): release 1.2's ECO, which has not run
-  yet.
+  each count, which answers DR-20): release 1.2's ECO. Its patched RTL and
+  testbench pass the bench, coverage and mutant checks, and its first build
+  passes DRC, LVS, equivalence, the gate-level checks and `[frozen]` with no
+  released cell moved, but misses setup by 1.144 ns and two electrical
+  limits (`signoff/pending`, [runs/19](runs/19_slice_number_eco.rst)). The
+  chain has not yet been rebuilt by one `make eco` from a clean checkout,
+  and `make signoff` has not been run with it.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
@@ -127,12 +144,14 @@ KLayout, Python 3.11 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command that CI runs, `make ci` |
-| `make ci` | the lock, design, bench, coverage and mutant checks, `make unit`, the flow through placement, `signoff run --early` and the target check |
+| `make ci` | the lock, design, bench, coverage and mutant checks, the ECO's lock, design and bench checks on its patched copy, `make unit`, the flow through placement, `signoff run --early` and the target check |
 | `make unit` | the model's round trips, the init image against Annex G's tables, and the unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` | one stage each, redone only when an input's content changes |
 | `make post-route`, `make close`, `make final` | the post-route rounds, the closing stage, and fill, extraction and GDS |
 | `make views` | the hand-off views of the final database with their manifest |
-| `make signoff` | every stage to GDS, the target check, the whole `signoff run` and the gate-level checks |
+| `make eco` | release 1.2's ECO on release 1.1's final database: the patched copy (`make eco-src`), its synthesis, the copied cones, scan, routes, repairs, antennas and the final stage, in `build/incana_ec_eco` |
+| `make eco-gate`, `make eco-check-targets` | the gate-level checks and the target check on the ECO's final database |
+| `make signoff` | both releases to GDS, their target checks, the two `signoff run`s side by side, and the gate-level checks of each |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
 
 The [flow chapter](doc/flow.rst) describes each stage, and `make` rebuilds
