@@ -761,6 +761,66 @@ and 288 cycles after with the mutant. The same run also showed, with the
 design, ``STATUS`` reporting lane 0 busy after both slices were delivered,
 while its second table load was still running.
 
+Release 1.2 testbench
+---------------------
+
+Release 1.2's testbench is release 1.1's with ``eco/bench.patch`` applied,
+written from :doc:`interface` ("Counters and slice byte counts") and run on
+the patched RTL through ``eco/design.json``. It keeps the ten runs and the
+vectors. The bench keeps, for each lane, the count of slices since its
+numbering last started and the entries removed, and expects an entry's number
+to be bits 6:0 of the first count plus one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Runs and rule
+   * - number of every entry read
+     - every run that reads ``SLICE_BYTESn``, bits 30:24 against the bench's
+       count
+   * - empty read
+     - every read with bit 31 clear must be zero in all 32 bits, the polling
+       reads during traffic included; the released masks of
+       ``32'h8000_0000`` on empty reads are full-word compares
+   * - gap after an overflow
+     - ``short_slices``: the eight entries kept after an unread pass are
+       numbered 61 to 68, the next entry read is 121, past the 52 dropped
+       counts, and five passes wrap the number twice
+   * - core reset with entries queued
+     - ``core_reset``: one entry queued in each lane at the mid-traffic
+       ``rst_n``, the queues read zero after it and the first entry after it
+       is number 1
+   * - lane enable cleared and set
+     - ``core_reset``: lanes 0 and 1 with two entries queued are disabled;
+       their ``SLICE_BYTESn``, ``SLICESn`` and ``BINSn`` read zero, and they
+       number from 1 again, while lane 2's numbers run on
+   * - power cycle with entries queued
+     - ``isolation``: lanes 1 and 2 go idle with five unread entries each,
+       read zero after the power cycle, and number from 1 again
+   * - ``hresetn`` during a held ``SLICE_BYTES0`` read
+     - ``ahb_reset``: with ``hclk`` stopped in the read's first wait state and
+       ``hresetn`` asserted 32 ``clk`` cycles later, the entry is taken and
+       lost, so the next read shows a gap and ``SLICES0[31]`` stays clear;
+       with at most one ``clk`` edge after the address phase, the core side
+       cannot have taken the request and the next read returns the same entry
+
+The bench reads the second case of ``hresetn`` from the handshake's
+two-flip-flop synchronizer, as for the abandoned ``TABLE`` write. It accepts
+either outcome for ``SLICES1`` and ``SLICES2`` across a power cycle, although
+:doc:`interface` now states that isolation clears them.
+
+On release 1.1's RTL all ten runs fail, each first on a slice number (``slice
+number 0, expected 1``), and ``short_slices``, ``edges``, ``ahb_reset`` and
+``isolation`` also on stale empty reads. Scratch mutants of the patched RTL
+(numbers that ignore drops, stale empty reads put back) and of the bench's
+own rules (an abandoned read not counted as lost, a numbering that does not
+restart) each made the runs named above fail. On the patched RTL the ten runs
+pass, and the sign-off's ``coverage`` and ``mutants`` checks pass on the
+patched copy; its draw takes mutants from the new logic, and the one survivor
+is release 1.1's (``ec_binz``, see "Mutants").
+
 Gate-level checks
 -----------------
 
