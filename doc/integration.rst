@@ -176,8 +176,9 @@ Resets, both active low:
 
 * ``rst_n`` resets the core domain. It may be asserted at any time and is
   released through the two-stage synchronizer on ``clk_core``, so the parent
-  needs no synchronous release. The func mode's constraints bound its path
-  by 7.30 ns and drop its hold check.
+  needs no synchronous release. It must stay low for at least one
+  ``clk_core`` period. The func mode's constraints
+  bound its path by 7.30 ns and drop its hold check.
 * ``hresetn`` resets the AHB domain. It is asserted asynchronously, and the
   fabric must release it synchronously to ``hclk``. It drives the AHB
   interface flops directly and is timed as an AHB input (5.0 ns), with its
@@ -360,9 +361,10 @@ edge. It takes the rail down 8 ``clk_core`` cycles after the clamps have
 closed, treats the rail as stable 10 ``clk_core`` cycles after switching it
 on, and drops ``pwr_iso_en`` at the next edge. These are the bench's choices,
 not limits. The run does not model the rail's ramp, and it codes one slice a
-lane of ``short_slices`` (:doc:`verification`, "Limits"). After the restart,
-``BYTESn`` and ``SLICESn`` of lanes 1 and 2 may hold both runs or only the one
-after it. A driver that needs those counts reads them before step 2.
+lane of ``short_slices`` (:doc:`verification`, "Limits"). A power cycle of
+``VDD_EN`` clears the counters and slice-count queues of lanes 1 and 2, and
+their registers read as zero from step 2 on. A driver that needs those counts
+reads them before step 2.
 
 Registers
 ---------

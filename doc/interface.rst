@@ -134,14 +134,26 @@ Every input is registered inside the block, and every output comes from a
 flip-flop, except the AHB decode qualified by ``hready`` and the clamps on the
 way out of the switched region.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``SYNQ_DEPTH``
+     - 8
+     - depth of each lane's syntax queue in words, 8 to 32; the layout is
+       built with the default
+
 Syntax stream
 -------------
 
 A word is accepted on a rising edge of ``clk`` where ``synN_valid`` and
 ``synN_ready`` are both high. ``synN_data`` must be stable while
-``synN_valid`` is high and ``synN_ready`` low. ``synN_ready`` is low while the
-core domain is in reset, while the lane is isolated (lanes 1 and 2), and while
-the syntax queue is full.
+``synN_valid`` is high and ``synN_ready`` low. ``synN_valid`` may fall again
+before the word is taken. ``synN_ready`` is low while the core domain is in
+reset, while the lane is isolated (lanes 1 and 2), and while the syntax queue
+is full.
 
 No syntax port accepts a word while the logic behind it is in reset. The
 syntax skid buffers of lanes 1 and 2 sit in the switched region and are reset
@@ -273,7 +285,9 @@ Byte stream
 -----------
 
 A word moves on a rising edge of ``clk`` where ``bsN_valid`` and
-``bsN_ready`` are both high. The first byte of the stream is in bits 31:24.
+``bsN_ready`` are both high. A word on offer keeps ``bsN_data``, ``bsN_last``
+and ``bsN_bcnt`` until it is taken, unless its lane is reset first. The first
+byte of the stream is in bits 31:24.
 Each slice starts in a new word. On the last word of a slice ``bsN_last`` is
 high and ``bsN_bcnt`` gives the number of valid bytes less one; the bytes after
 them are zero. The byte stream of a slice is its slice data from the first
@@ -296,7 +310,7 @@ to nothing read as zero and ignore writes.
 
 Registers marked *AHB* live in the register file. Registers marked *core* live
 on ``clk_core`` or reach it through a request and acknowledge crossing. Every
-access is one of the cases below.
+access is one of the cases below, and the first row that matches applies.
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +328,10 @@ access is one of the cases below.
    * - read of a core register, ``TABLE`` read, ``TABLE`` write of half 1
      - wait states until the crossing completes, then OKAY
 
-An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high,
-then both high. A core access that is still waiting when the core domain enters
-reset also ends with an ERROR response.
+A transfer refused for its size, its alignment or ``STATUS.CORE_READY`` writes
+nothing. An ERROR response takes two cycles: ``hreadyout`` low with ``hresp``
+high, then both high. A core access that is still waiting when the core domain
+enters reset also ends with an ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +465,8 @@ Table window
 The four initialization tables are 256 words of 64 bits, one per init set
 (set 0 for I slices, set 1 + ``cabac_init_idc`` for P slices), in the format
 given in :doc:`specification` under "Initialization". A write of half 0 is
-held in a single register of the register file and does not reach the table. A
+held in a single register of the register file and does not reach the table.
+That register has no reset and keeps its value through both resets. A
 write of half 1 writes the whole word, with half 0 taken from that register,
 so a word is written by its half 0 and then its half 1. A read returns one half
 of the word as stored. The tables have no reset and keep their contents
@@ -469,6 +485,11 @@ Resets
 
 Each domain can be reset alone. Neither reset clears the initialization
 tables.
+
+``rst_n`` must stay low for at least one ``clk_core`` period. It clears both
+flip-flops of the core reset synchronizer asynchronously, so no ``clk_core``
+edge is needed while it is low, and the core reset is held until the second
+rising edge of ``clk`` after ``rst_n`` rises.
 
 Initialization tables and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -568,6 +589,11 @@ controller must keep to the order below.
      - drops ``pwr_iso_en``
      - within three ``clk_core`` cycles, opens the clamps and restarts the
        region's clock, and releases lanes 1 and 2 two cycles later
+
+The controller may also drop ``pwr_iso_en`` without switching ``VDD_EN``
+off, once it has been high for at least two ``clk_core`` cycles. Lanes 1 and 2
+then restart as after a power cycle, with step 5's timing. A shorter pulse has
+the same effect or none.
 
 While the region is isolated, ``syn1_ready`` and ``syn2_ready`` are low,
 ``bs1_*`` and ``bs2_*`` are zero, the registers of lanes 1 and 2 read as zero,

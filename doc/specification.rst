@@ -162,7 +162,9 @@ across the die out of the multiply's cycle. Each table word holds
 four (m, n) pairs, one per context of the matching context-store word: pair
 ``k`` in bits ``16k+15 : 16k``, with m in the upper byte and n - 16 in the
 lower byte, both signed. The offset gives n a range of -112 to 143, which
-holds the n of 138 and 140 of H.264 Table G-12. For each context::
+holds the n of 138 and 140 of H.264 Table G-12. Word ``w`` of a set holds the
+pairs of contexts ``4w`` to ``4w + 3``, pair ``k`` for context ``4w + k``. For
+each context::
 
     preCtxState = Clip3(1, 126, ((m * Clip3(0, 51, SliceQP)) >> 4) + n)
     valMPS      = preCtxState > 63
