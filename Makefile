@@ -136,6 +136,7 @@ ci:
 	}; \
 	step ci-signoff || true; \
 	step eco-ci-signoff || true; \
+	step eco-unit || true; \
 	step unit || true; \
 	if step place; then step early || true; step check-targets || true; \
 	else failed=$$((failed + 2)); echo "ci: early and check-targets failed: no placed database"; fi; \

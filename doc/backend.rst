@@ -258,7 +258,11 @@ count has 24 bits, so a slice may hold at most 2\ :sup:`24` - 1 consecutive
 Emulation prevention and words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``cfg_epb`` set, a 0x03 is inserted in front of a byte of 0x00 to 0x03
+The packer takes ``cfg_epb`` for a slice when the slice's start bin crosses
+the bin interface, and keeps it until the slice's last byte has been taken
+into a word. ``epb`` holds the value of the slice being assembled and
+``epb_pending`` those of up to two slices started behind it. With the value
+set, a 0x03 is inserted in front of a byte of 0x00 to 0x03
 that follows two 0x00 bytes, and the count of zeros restarts after it. The
 count is cleared at the end of each slice, so the first bytes of a slice are
 never joined to the previous slice. One or two bytes a cycle are appended to

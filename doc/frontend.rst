@@ -39,7 +39,8 @@ queue's read multiplexer only feeds that register. Each word loaded there also
 gets its magnitude: ``|value|`` for ``mvd_l0`` and levels, and the mapped value
 for ``mb_qp_delta``. Words that give no bin (the first ``MB`` of a slice,
 ``BASE``, and words of unknown kind) take one cycle of the binarizer. Unknown
-words, and the enhancement words in lane 0, are dropped there and never reach
+words, the enhancement words in lane 0, and every word before the next
+``SLICE`` word (while ``slice_open`` is 0) give no bin there and never reach
 the context selector.
 
 Units and ports

@@ -183,6 +183,12 @@ Resets, both active low:
   fabric must release it synchronously to ``hclk``. It drives the AHB
   interface flops directly and is timed as an AHB input (5.0 ns), with its
   recovery and removal.
+* The synchronizers between the two domains have no reset and take each
+  domain's reset values from its flip-flops, so both clocks must run while
+  the resets are asserted at power-on. ``STATUS`` shows the core's reset
+  state once ``hclk`` has run three cycles with ``rst_n`` low, and
+  ``STATUS.CORE_READY`` falls within three ``hclk`` cycles of a later
+  assertion of ``rst_n``.
 * Either domain can be reset alone, and neither reset clears the tables.
   After ``rst_n`` the switched region stays isolated until ``pwr_iso_en`` is
   seen low (:doc:`interface`, "Resets"). In test mode the reset synchronizers

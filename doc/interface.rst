@@ -179,7 +179,10 @@ A syntax word has three fields:
 
 The kinds are listed below; :doc:`syntax` gives the binarization and context
 rule of each syntax element. Unused bits must be zero. A word of an unknown kind
-is dropped and counted in no register.
+is dropped and counted in no register. So is every word that a lane takes
+before its next ``SLICE`` word: the rest of a slice cut off by the lane's
+enable bit, and the words taken after ``rst_n`` or after lanes 1 and 2 are
+powered up.
 
 .. list-table::
    :header-rows: 1
@@ -411,15 +414,24 @@ A lane whose enable bit is 0 is held in reset. Its ``synN_ready`` is low, and
 its syntax queue, pipeline, counters and slice-count queue are cleared. A slice
 in progress is cut off. The syntax skid buffers of lanes 1 and 2 are reset
 with their lanes, so they drop the words that they hold. Setting the bit
-releases the lane, which then waits for its next ``SLICE`` word. ``EPB`` must
-change only while every lane is idle, because a lane takes it as static during
-a slice.
+releases the lane, which then waits for its next ``SLICE`` word. A lane takes
+``EPB`` when its binarizer takes the ``SLICE`` word from the syntax queue, and
+keeps that value for every byte of the slice, so a changed value applies from the lane's next slice. This includes
+the reset value that the configuration fetch after ``hresetn`` carries.
+Software should still change ``EPB`` only while every lane is idle, so that it
+knows which slices use the new value.
 
-``STATUS.CORE_READY`` is 0 from the assertion of ``rst_n`` until the core has
+``STATUS`` is taken from the core domain through synchronizers on
+``clk_ahb`` that have no reset, so every bit, ``CORE_READY`` included, lags the
+core by up to one ``clk_core`` cycle plus three ``clk_ahb`` cycles and no reset
+changes it between ``clk_ahb`` edges. ``STATUS.CORE_READY`` is 0 from within
+three ``clk_ahb`` cycles of the assertion of ``rst_n`` until the core has
 fetched ``CTRL`` after the release. Until then every lane is held in reset and
-accesses to core registers end with an ERROR response. The lane idle bits and
-the isolation bit are synchronized to ``clk_ahb`` and lag the core by up to
-one ``clk_core`` cycle plus three ``clk_ahb`` cycles. Lanes 1 and 2 read as idle while they are isolated.
+accesses to core registers end with an ERROR response. The reset value of
+``STATUS`` is that of the core domain in reset. It is read from the third
+rising edge of ``hclk`` after ``rst_n`` falls, and at power-on once ``hclk``
+has run three cycles with ``rst_n`` low. ``hresetn`` does not change
+``STATUS``. Lanes 1 and 2 read as idle while they are isolated.
 
 Counters and slice byte counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -511,6 +523,11 @@ Therefore:
 * the enable and write-enable flip-flops take 0 while a flip-flop that samples
   the core reset at the clock edge shows it asserted, so the macros stop one
   cycle after the first edge that sees the reset;
+* the flip-flops whose outputs reach the data or load enable of a pin
+  flip-flop (the initialization engine's state and the register file's table
+  request) are reset from that sampled copy, so they too change only after a
+  rising clock edge. The engine leaves reset one ``clk_core`` cycle after the
+  rest of the core;
 * a read or write that the initialization engine decides in one cycle is on
   the pins in the next and performed at the edge after that. A write that is on
   the pins when ``rst_n`` falls is completed with its own address and data.
@@ -533,7 +550,10 @@ or never used.
      - The lanes, the initialization engine, the counters, the slice-count
        queues and the core side of the crossings are reset. Every
        ``synN_ready`` is low. The isolation synchronizer is set, so the
-       clamps hold. ``STATUS.CORE_READY`` falls at once, and accesses to core
+       clamps hold. ``STATUS.CORE_READY`` falls at the second or third rising
+       edge of ``hclk`` after ``rst_n`` falls. A ``STATUS`` read whose address
+       phase is taken before that edge returns ``CORE_READY`` as 1, and a core
+       access taken before it waits. From that edge, accesses to core
        registers and ``TABLE`` end with an ERROR response, including one that
        was already waiting. A table write that was waiting may or may not have
        reached the table. AHB registers keep working.
@@ -547,10 +567,13 @@ or never used.
        progress is abandoned. If the core side has already taken its request,
        the step completes there: a table write still reaches the table, and a
        slice-count read still removes its entry, whose count is lost.
+       ``STATUS`` keeps following the core domain.
    * - ``hresetn`` released
      - A transfer is accepted in the first cycle after the release. AHB
        registers respond without wait states. A core access inserts wait
-       states until the crossing is free again. The next configuration fetch
+       states until the core side has finished any step that it took before
+       the reset, which the AHB side sees no earlier than the fifth rising edge
+       of ``hclk`` after the release. The next configuration fetch
        carries the reset value of ``CTRL`` to the core.
 
 Power sequence

@@ -480,7 +480,7 @@ I_NxN or I_16x16. Inter means an inter ``mb_type`` 0 to 3 or
      - 0
      - 0
      - 1 for I_16x16, 0 for I_NxN
-     - 0
+     - 1 when its ``base_mode_flag`` is 1, else 0
    * - ``base_mode_flag``
      - 1
      - 1

@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/incana_ec_eco/src/tests/cases"
     ],
     "plusargs": [
       "+test=workload",

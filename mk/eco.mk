@@ -1,6 +1,7 @@
-# release 1.2's functional ECO (slice numbers in SLICE_BYTESn)
+# release 1.2's functional ECO (slice numbers in SLICE_BYTESn, and the mends of the patched design)
 # the released RTL, bench, model and constraints stay as they are; the patches in eco/ are applied to a
-# copy under the ECO's build folder, and eco/design.json names the patched files
+# copy under the ECO's build folder, whose cases the patched generator writes again, and eco/design.json
+# names the patched files
 ECO := $(BLOCK)_eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
@@ -18,6 +19,8 @@ $(ECO_SRC)/applied: $(ECO_BUILD)/src.stamp
 	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
 	@echo "copied rtl, tb, model, tests/cases and constraints to $(ECO_SRC)"
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && $(PYTHON) -m model.gen > gen.log && rm -rf build
+	@echo "cases of $(ECO_SRC)/tests/cases written by its model/gen.py"
 	touch $@
 
 .PHONY: eco-src eco-ci-signoff
@@ -25,6 +28,11 @@ eco-src: $(ECO_SRC)/applied
 
 eco-ci-signoff: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/$(ECO).ci
+
+# the patched model's round trips and its cases against its generator
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) -m model.check && rm -rf build
 
 # the ECO's physical part: the patched RTL's cones copied into release 1.1's final database, then scan,
 # routes, repairs, antennas and the final stage, each session a database of its own
@@ -35,8 +43,12 @@ ECO_RELEASED_SYNTH := $(BUILD)/1_synth.v
 ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["macros"]))')
 ECO_LIBERTY := $(SLOW_CELLS) $(foreach macro,$(ECO_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-# the units whose logic the patch changes; their registers and clamps take the patched cones
-ECO_UNITS := u_lane0.u_pack. u_sw/u_lane1.u_pack. u_sw/u_lane2.u_pack. u_regs.u_core. u_iso.
+# the units and registers whose logic the patch changes; their registers and clamps take the patched
+# cones. In the binarizers only bin_valid changes: the word registers' golomb_unit and magnitude differ
+# from the released synthesis in states that no input reaches, and their clock gates would change
+ECO_UNITS := u_lane0.u_pack. u_sw/u_lane1.u_pack. u_sw/u_lane2.u_pack. u_lane0.u_binz.bin_valid \
+  u_sw/u_lane1.u_binz.bin_valid u_sw/u_lane2.u_binz.bin_valid u_lane0.u_ctxsel. u_sw/u_lane1.u_ctxsel. \
+  u_sw/u_lane2.u_ctxsel. u_regs. u_init. u_iso.
 ECO_ANTENNA_SESSIONS := 2
 ECO_FLOW = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_VARIANT=
 ECO_OPENROAD = openroad -exit -no_splash -threads $(BACKEND_THREADS)

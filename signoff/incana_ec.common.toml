@@ -64,47 +64,3 @@ reason = "AHB-Lite inputs that the register file does not use (interface chapter
 what = "latch"
 names = ["*scan_lockup_*"]
 reason = "lockup latches between chain segments on clk and hclk, added by the scan stitching"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["pwr_iso_en"]
-reason = "isolation enable from the chip's power controller, taken by the clk_core synchroniser in u_pwr, which resets to isolated"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cfg_ack", "u_regs.access_req"]
-reason = "AHB-side acknowledge and request of the four-phase handshakes, taken by clk_core synchronisers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.u_core.cfg_req", "u_regs.u_core.access_ack", "u_regs.u_core.core_ready", "u_regs.u_core.lane_idle_q", "u_pwr.u_iso_sync.q", "u_pwr.idle_both"]
-reason = "core-side request, acknowledge and status bits, taken by clk_ahb synchronisers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cfg_hold", "u_regs.access_write", "u_regs.access_addr", "u_regs.access_data"]
-reason = "configuration and access words held stable by the AHB side while its request is high, taken by the core after the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.u_core.access_read_data"]
-reason = "read data held by the core side while its acknowledge is high, taken by the AHB side after the synchronised acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "iso"]
-reason = "the core reset is asserted asynchronously and released through the two-stage core reset synchroniser; hresetn is released synchronously to hclk by the fabric and is timed as an AHB input"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_rst.stage2", "u_regs.u_ahb_rst.stage2"]
-modes = ["func", "iso"]
-reason = "each domain's synchronised reset also clears the synchronisers that the other domain feeds, so a reset of one domain alone leaves no stale handshake"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers, and the tester holds the core reset inactive while the chains shift"

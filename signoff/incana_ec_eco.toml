@@ -281,3 +281,52 @@ figure = "cells_added"
 
 [[goal]]
 figure = "cells_removed"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_iso_en"]
+reason = "isolation enable from the chip's power controller, taken by the clk_core synchroniser in u_pwr, which resets to isolated"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_ack", "u_regs.access_req"]
+reason = "AHB-side acknowledge and request of the four-phase handshakes, taken by clk_core synchronisers without reset, through which the AHB reset's values pass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.cfg_req", "u_regs.u_core.access_ack", "u_regs.u_core.core_ready", "u_regs.u_core.lane_idle_q", "u_regs.u_core.table_req", "u_pwr.u_iso_sync.q", "u_pwr.idle_both"]
+reason = "core-side request, acknowledge, table request and status bits, taken by clk_ahb synchronisers; those of the register file have no reset, so the core reset's values pass through both stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold"]
+reason = "configuration word loaded by the AHB side only with a rising acknowledge and never while the AHB reset is asserted, so it is stable while the core side can see the synchronised request, including the two clk_core cycles after hresetn clears the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_data"]
+reason = "access words loaded by the AHB side only with a new request, which it raises only after its synchronisers, sampled after any AHB reset, show the core side's acknowledge and table request both low, so they stay stable from the request until the core side has finished its step, also a step that hresetn abandoned"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_read_data"]
+reason = "read data held by the core side while its acknowledge is high, taken by the AHB side after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "iso"]
+reason = "the core reset is asserted asynchronously and released through the two-stage core reset synchroniser; hresetn is released synchronously to hclk by the fabric and is timed as an AHB input"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_rst.stage2"]
+modes = ["func", "iso"]
+reason = "the core reset also sets the clk_ahb synchroniser u_pwr.u_idle_sync to idle at any point of an hclk cycle; its output drives only the pwr_en_idle port, which no flip-flop of the block samples, and no synchroniser of the register file takes a reset from the other domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronisers and the engine reset taken from u_init.core_run, and the tester holds the core reset inactive while the chains shift"

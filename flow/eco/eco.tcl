@@ -955,9 +955,10 @@ proc check_unmoved {snapshot} {
   utl::info FLW 336 "no cell of the session's start moved"
 }
 
-# slew and capacitance, as the post-route rounds repair them (buffer_electrical_violations), on the
-# touched nets only
-proc buffer_touched_violations {touched in_master out_master prefix reach} {
+# slew and capacitance, as the post-route rounds repair them (buffer_electrical_violations). The
+# release left no violation, so every one is the ECO's: untouched nets also break a limit once the
+# router has moved their wires aside (two on the first build)
+proc buffer_electrical_misses {touched in_master out_master prefix reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::redirect_string_begin
@@ -981,7 +982,6 @@ proc buffer_touched_violations {touched in_master out_master prefix reach} {
     set net [$iterm getNet]
     if {![dict exists $touched [$net getName]]} {
       incr elsewhere
-      continue
     }
     if {[$net getSigType] in {POWER GROUND CLOCK}} {
       utl::warn FLW 338 "$name: electrical violation on a [$net getSigType] net left as it is"
@@ -1019,7 +1019,7 @@ proc buffer_touched_violations {touched in_master out_master prefix reach} {
     utl::info FLW 340 "[$buffer getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName] for $name ($value, at most $limit), [gap_distance $moved] from the driver"
     lappend added $buffer
   }
-  utl::info FLW 341 "touched nets: [dict size $macro_inputs] macro inputs and [dict size $driven_nets] driven nets buffered for slew and capacitance; $elsewhere violations on other nets left as released"
+  utl::info FLW 341 "[dict size $macro_inputs] macro inputs and [dict size $driven_nets] driven nets buffered for slew and capacitance, $elsewhere of them on nets that the ECO did not touch"
   return $added
 }
 

@@ -13,9 +13,9 @@ set_stage_threads
 #   placed in free sites on its own side of the region's edge
 # - scan: the new registers stitched into the chains of their domain
 # - route: the nets that lost their wires routed again
-# - repairs: on the routed database's extraction (FLOW_SPEF), slew, capacitance, slow drivers on failing
-#   paths and hold, on the nets that the ECO touched (FLOW_NETS); no setup repair, which crashed in the
-#   closing stage
+# - repairs: on the routed database's extraction (FLOW_SPEF), slew and capacitance on every net, slow
+#   drivers on failing paths and hold on the nets that the ECO touched (FLOW_NETS); no setup repair,
+#   which crashed in the closing stage
 # - antennas: diodes or buffers for the nets that break the antenna rule
 # No released cell moves: new cells go into free sites and the legalizer never runs
 set ::clock_tree_built 1
@@ -85,8 +85,8 @@ if {$step eq "cones"} {
   keep_rule_nets
   set touched [read_touched_nets $::env(FLOW_NETS)]
 
-  # slew and capacitance on the touched nets
-  set placed_here [hide_fill {buffer_touched_violations $touched sg13g2_buf_4 sg13g2_buf_8 eco_elec 60} $placed]
+  # slew and capacitance, on every net
+  set placed_here [hide_fill {buffer_electrical_misses $touched sg13g2_buf_4 sg13g2_buf_8 eco_elec 60} $placed]
   foreach cell $placed_here {
     foreach iterm [$cell getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {

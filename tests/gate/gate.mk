@@ -37,7 +37,7 @@ GATE_PLUSARGS := $(if $(filter 1,$(SLICE_NUMBERS)),+slice_numbers)
 gate_start = mkdir -p $(GATE_BUILD)/$(1) && date +%s > $(GATE_BUILD)/$(1)/start
 gate_time = echo "$@: $$(( $$(date +%s) - $$(cat $(GATE_BUILD)/$(1)/start) )) s"
 
-.PHONY: scan-flush iso-sim power-cycle gate-bypass four-state gate-netlist gate-models
+.PHONY: scan-flush iso-sim power-cycle gate-bypass four-state gate-netlist gate-models split-sim
 
 # the netlist of any database of the flow, build/gate/NAME.v from build/incana_ec/NAME.odb by default
 $(GATE_BUILD)/%.v: $(GATE_FLOW_BUILD)/%.odb
@@ -101,6 +101,29 @@ power-cycle: gate-netlist gate-models
 	  { echo "$@: FAIL, switched outputs reach always-on cells other than clamps"; exit 1; }
 	@grep -q '^POWER PASS' $(GATE_BUILD)/$(POWER_RUN)/power.log || { echo "$@: FAIL"; exit 1; }
 
+# resets that meet a crossing or a table write, with the reset's effect arriving late at one destination flop.
+# The bench reaches the flops by their register names, and each case starts from both resets
+SPLIT_CASES ?= ready_split request_split pin_split
+SPLIT_FLOPS := access_req=u_regs.access_req access_ack=u_regs.u_core.access_ack \
+  pin_enable=u_init.pin_enable[0] pin_write=u_init.pin_write[0] table_req=u_regs.u_core.table_req \
+  request_sync=u_regs.u_core.u_access_req_sync.q
+
+split-sim: gate-netlist gate-models
+	@$(call gate_start,split)
+	@rm -f $(GATE_BUILD)/split/*.log $(GATE_BUILD)/split/split.svh
+	$(GATE_NETLIST_TOOL) flops $(GATE_NETLIST) $(GATE_BUILD)/split/split.svh --liberty $(GATE_LIBERTY) \
+	  $(foreach flop,$(SPLIT_FLOPS),--flop '$(flop)')
+	$(GATE_IVERILOG) -I $(GATE_BUILD)/split -o $(GATE_BUILD)/split/split.vvp -s split_tb $(GATE_BENCH)/split_tb.sv \
+	  $(GATE_NETLIST) $(GATE_BUILD)/cells.v $(GATE_SRAM_MODELS)
+	@for case in $(SPLIT_CASES); do \
+	  vvp -n $(GATE_BUILD)/split/split.vvp +case=$$case > $(GATE_BUILD)/split/$$case.log; \
+	  grep -v 'Not enough words' $(GATE_BUILD)/split/$$case.log; \
+	done
+	@$(call gate_time,split)
+	@failed=0; for case in $(SPLIT_CASES); do \
+	  grep -q "^SPLIT PASS $$case" $(GATE_BUILD)/split/$$case.log || { echo "$@: FAIL, $$case"; failed=1; }; \
+	done; exit $$failed
+
 # the broken input of the isolation checks: a copy of the netlist with one clamp replaced by a buffer, for
 # make power-cycle GATE_NETLIST=build/gate/bypass/NAME.v
 gate-bypass: gate-netlist
@@ -131,8 +154,11 @@ endif
 
 # release 1.2's ECO build, with its own netlist, chain report and patched RTL (make eco-src writes the RTL)
 GATE_ECO := GATE_FLOW_BUILD=build/incana_ec_eco GATE_BUILD=build/gate_eco GATE_DESIGN=eco/design.json \
-  SCAN_REPORT=build/incana_ec_eco/reports/eco_scan_chains.rpt SLICE_NUMBERS=1
+  SCAN_REPORT=build/incana_ec_eco/reports/eco_scan_chains.rpt SLICE_NUMBERS=1 \
+  GATE_CASES=build/incana_ec_eco/src/tests/cases
 .PHONY: eco-gate
 eco-gate:
-	$(MAKE) --no-print-directory scan-flush iso-sim four-state power-cycle $(GATE_ECO)
+	$(MAKE) --no-print-directory scan-flush iso-sim four-state power-cycle split-sim $(GATE_ECO)
 	$(MAKE) --no-print-directory four-state GATE_LEVEL=1 $(GATE_ECO)
+	$(MAKE) --no-print-directory split-sim $(GATE_ECO) GATE_NETLIST=build/incana_ec_eco/1_synth.v \
+	  GATE_BUILD=build/gate_eco/synth

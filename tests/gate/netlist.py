@@ -685,9 +685,36 @@ def power(design, arguments):
         fail(f'{len(errors)} switched outputs reach always-on logic without a clamp')
 
 
+# named registers for a bench that reaches into their cells: the register's flop is the one cell whose
+# name is the register's or starts with it and a yosys type suffix ($_DFF_PN0_ and the like). For each,
+# wires that follow its data, clock, clear and output, and a task that overwrites its state
+def flops(design, arguments):
+    if not arguments.flop:
+        fail('no --flop given')
+    with open(arguments.output, 'w') as handle:
+        for item in arguments.flop:
+            role, _, register = item.partition('=')
+            if not role or not register:
+                fail(f'--flop {item}: expected ROLE=REGISTER')
+            found = [instance for instance in design.instances
+                     if instance.name == register or instance.name.startswith(register + '$')]
+            if len(found) != 1:
+                fail(f'register {register}: {len(found)} cells, expected one')
+            instance = found[0]
+            flop = instance.cell.flop
+            if flop is None or flop.get('next_state') != 'D' or flop.get('clocked_on') != 'CLK':
+                fail(f'register {register}: {instance.cell.name} {instance.name} is not a flop clocked on CLK from D')
+            base = reference(instance.path)
+            handle.write(f'// {register}: {instance.cell.name} {instance.name}\n')
+            for signal, pin in (('d', 'D'), ('clk', 'CLK'), ('clear', 'clear'), ('q', 'iq')):
+                handle.write(f'wire {role}_{signal} = {base}.{pin};\n')
+            write_list(handle, f'{role}_take(input value)', [f'{base}.iq <= value;'])
+            print(f'netlist: {role} is {instance.cell.name} {instance.name}')
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('command', choices=['chains', 'isolation', 'power'])
+    parser.add_argument('command', choices=['chains', 'isolation', 'power', 'flops'])
     parser.add_argument('netlist')
     parser.add_argument('output')
     parser.add_argument('--liberty', nargs='+', required=True)
@@ -695,13 +722,14 @@ def main():
     parser.add_argument('--switched', default='u_sw')
     parser.add_argument('--clamps', default='u_iso')
     parser.add_argument('--report')
+    parser.add_argument('--flop', action='append', help='ROLE=REGISTER, for the flops command')
     arguments = parser.parse_args()
 
     if not os.path.exists(arguments.netlist):
         fail(f'no netlist {arguments.netlist}')
     design = Design(arguments.netlist, liberty.read_cells(arguments.liberty), arguments.top)
     print(f'netlist: {arguments.netlist}: {len(design.instances)} cells')
-    {'chains': chains, 'isolation': isolation, 'power': power}[arguments.command](design, arguments)
+    {'chains': chains, 'isolation': isolation, 'power': power, 'flops': flops}[arguments.command](design, arguments)
 
 
 if __name__ == '__main__':
