@@ -805,6 +805,31 @@ to be bits 6:0 of the first count plus one.
        lost, so the next read shows a gap and ``SLICES0[31]`` stays clear;
        with at most one ``clk`` edge after the address phase, the core side
        cannot have taken the request and the next read returns the same entry
+   * - words before the next ``SLICE`` word
+     - ``core_reset`` (case ``restart``): lane 0 is cut by ``CTRL`` = 0x106
+       after 13 words and set again 100 cycles later; the rest of the cut
+       slice gives no stream word and leaves ``BINS0`` and ``BYTES0`` at
+       zero, and the next slice is exact. Once more with only the word on
+       offer (an ``mb_qp_delta``) sent again. After the mid-traffic
+       ``rst_n`` the second half of each lane's slice is sent before a
+       whole pass. ``isolation``: the same for lanes 1 and 2 after the
+       second power-up
+   * - ``EPB`` through ``hresetn``
+     - ``ahb_reset`` (cases ``skip_run_epb_off`` and ``skip_run``): with
+       ``CTRL`` = 0x007, each lane codes a P slice of 3,000 mostly skipped
+       macroblocks, ``hresetn`` is held low for three ``hclk`` cycles 600 to
+       1,600 cycles into it, and the slice must equal its coding without
+       emulation prevention, the next slice its coding with it
+   * - ``mb_type`` bin 0 beside ``base_mode_flag`` = 1
+     - ``edges``: lanes 1 and 2 start with EI slices in which bin 0 of
+       ``mb_type`` meets every pair of left and above neighbours
+       (unavailable, I_NxN, I_16x16, base mode) with both bin values; the
+       first is the two-macroblock case whose first word is 0xCD2C311B
+   * - ``TABLE`` write taken before ``hresetn``
+     - ``ahb_reset``: during lane 0's table read, a write of set 0 word 7
+       waits, ``hresetn`` is pulsed once the core side has taken it, and a
+       read (then, in a second pass, a write) of set 1 word 9 follows at
+       once; set 0 word 7 must read back as written
 
 The bench reads the second case of ``hresetn`` from the handshake's
 two-flip-flop synchronizer, as for the abandoned ``TABLE`` write. It accepts
@@ -821,11 +846,21 @@ pass, and the sign-off's ``coverage`` and ``mutants`` checks pass on the
 patched copy; its draw takes mutants from the new logic, and the one survivor
 is release 1.1's (``ec_binz``, see "Mutants").
 
+The last four rows were added with the patch's mends. On the patched RTL
+before them, ``core_reset`` failed on an unexpected stream word after the cut
+slice (``BINS0`` read 7 for 0 with only the ``mb_qp_delta`` sent again),
+``isolation`` on unexpected stream words of lanes 1 and 2, ``ahb_reset`` on
+emulation prevention bytes in the slice started with ``EPB`` 0 (``got
+00000300 expected 00000000``) and on the lost table word (``set 0 word 7 reads
+00f000f0 00f000f0``, expected ``ff0fff0f ff0fff0f``), and ``edges`` on lane 1
+and 2's first word (``got cd2c3e23 expected cd2c311b``).
+
 Gate-level checks
 -----------------
 
-Four checks run on netlists in Icarus, because the sign-off command neither
-traces scan chains nor simulates a powered-down region. They are the make
+Five checks run on netlists in Icarus, because the sign-off command neither
+traces scan chains nor simulates a powered-down region or a reset that reaches
+two flip-flops on either side of a clock edge. They are the make
 targets of ``tests/gate/gate.mk``. Each target reads the netlist named by
 ``GATE_NETLIST``, by default ``build/incana_ec/6_final.v`` from the final
 stage, and fails when that file is missing. Before the final stage exists,
@@ -861,10 +896,29 @@ checks run in ``make signoff`` and not in CI.
        After a whole power cycle in the specification's order, lanes 1
        and 2 restart from unknown state and all three streams are
        bit-exact.
+   * - ``split-sim``
+     - ``GATE_NETLIST``, ``SPLIT_CASES``
+     - A reset meets a waiting access or a table write, and one destination
+       flip-flop sees its effect 0.3 ns late, after the clock edge, while
+       the others see it before (``ready_split``: ``rst_n`` during a
+       ``BINS0`` read, ``access_req`` late; ``request_split``: ``hresetn``
+       as the core side takes a request, ``access_ack`` late;
+       ``pin_split``: ``rst_n`` as a ``TABLE`` write is granted,
+       ``pin_write`` late). The next ``BINS0`` read must complete within
+       2,000 ``hclk`` cycles, and the table must read back only the
+       documented outcomes. The flip-flops are found by register name, and
+       the run fails when one is missing.
 
 Each bench ends with a line holding ``PASS`` or ``FAIL``, each target prints
 its run time, and make stops with an error on any failure. The logs are kept
 in ``build/gate``.
+
+``split-sim`` was run on the synthesized netlists of release 1.2's patched
+RTL before and after the mends of the crossing synchronizers' resets and the
+table engine's reset. Before, all three cases failed (a ``BINS0`` read still
+waiting after 2,000 ``hclk`` cycles after either reset, and table 0 word 5
+reading 0x1313_0000 for 0x5555_0000 after the core reset). After, all three
+pass, in 28 s.
 
 The checks can be pointed at another build. ``GATE_FLOW_BUILD`` is the flow's
 build folder (``build/incana_ec``), from which ``GATE_NETLIST`` and
@@ -872,8 +926,9 @@ build folder (``build/incana_ec``), from which ``GATE_NETLIST`` and
 ``four-state`` reads the files of the design file ``GATE_DESIGN``
 (``design.json``). The benches are read from ``GATE_BENCH`` (``tests/gate``)
 and the cases from ``GATE_CASES`` (``tests/cases``). ``make eco-gate`` runs
-``scan-flush``, ``iso-sim``, ``four-state``, ``power-cycle`` and
-``four-state GATE_LEVEL=1`` on release 1.2's ECO build with the values below.
+``scan-flush``, ``iso-sim``, ``four-state``, ``power-cycle``, ``split-sim`` and
+``four-state GATE_LEVEL=1`` on release 1.2's ECO build with the values below,
+and ``split-sim`` again on the ECO's synthesized netlist.
 Its RTL run reads the patched copy of the RTL that ``make eco-src`` writes.
 
 .. list-table::
@@ -892,6 +947,9 @@ Its RTL run reads the patched copy of the RTL that ``make eco-src`` writes.
        report of the ECO's scan session
    * - ``SLICE_NUMBERS``
      - 1
+   * - ``GATE_CASES``
+     - ``build/incana_ec_eco/src/tests/cases``, written by the patched
+       generator
 
 With ``SLICE_NUMBERS=1`` the isolation run and the power cycle give their
 benches ``+slice_numbers``, and they check the slice numbers in bits 30:24 of
