@@ -1180,14 +1180,20 @@ Release 1.2 ECO
 Release 1.2 is made on release 1.1's final database, so that release 1.1's
 stages and their inputs stay as they are (``mk/eco.mk``, build folder
 ``build/incana_ec_eco``). ``make eco-src`` copies the RTL, testbench, model,
-cases and constraints and applies ``eco/rtl.patch`` and ``eco/bench.patch``.
-The patched RTL is synthesized with ``flow/synth.tcl``, and
-``scripts/eco_cones.py`` compares that netlist with release 1.1's synthesis
-endpoint by endpoint. An endpoint whose cone differs in structure is proved
-equal by truth tables or by an ABC equivalence sweep where it can be, and
-the rest are the changed registers and clamps. The script writes their cones
-as a Tcl patch, with every net that was proved equal to a released net
-reused.
+cases and constraints, applies ``eco/rtl.patch`` and ``eco/bench.patch``, and
+writes the copy's cases again with its patched generator. The patched RTL is
+synthesized with ``flow/synth.tcl``, and ``scripts/eco_cones.py`` compares
+that netlist with release 1.1's synthesis endpoint by endpoint. An endpoint
+whose cone differs in structure is proved equal by truth tables or by an ABC
+equivalence sweep where it can be, and the rest are the changed registers,
+reset pins and clamps. Only the units that the patch changes take new cones
+(``ECO_UNITS``: the packers, the context selectors, the register file, the
+initialization engine, the clamps, and ``bin_valid`` alone in each
+binarizer); elsewhere a difference comes from synthesis choices in states
+that no input reaches, and the released logic is kept. The script writes the
+cones as a Tcl patch, with every net that was proved equal to a released net
+reused. A new register that has no clock gate takes the clock of a released
+register of its clock and domain.
 
 The sessions of ``flow/stages/eco.tcl`` (procedures in ``flow/eco/eco.tcl``)
 each write a database:
@@ -1207,13 +1213,17 @@ each write a database:
    * - ``5_eco_scan``
      - the new flops stitched into the chains of their domain, lane 0's over
        the three always-on chains and lanes 1 and 2's over the five switched
-       ones
+       ones, each group between two consecutive flops of its own clock; the
+       new ``clk_ahb`` synchronizer goes between two ``clk_ahb`` flops, first
+       stage ahead of second
    * - ``5_eco_routed``
      - the nets that lost their wires routed again
    * - ``5_eco_repaired_1``, ``_2``
-     - on the extraction of the database before, slew, capacitance and slow
-       drivers on the failing paths through the touched nets, and hold where
-       it misses; no setup repair, which crashed in the closing stage
+     - on the extraction of the database before, slew and capacitance on
+       every net (the router moves untouched neighbours too), slow drivers on
+       the failing paths through the touched nets, and hold where it misses
+       on a touched endpoint; no setup repair, which crashed in the closing
+       stage
    * - ``5_eco_antennas_1``, ``_2``
      - diodes or buffers for every net over the antenna rule
    * - ``6_final``

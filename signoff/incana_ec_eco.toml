@@ -2,7 +2,7 @@ include = ["signoff/incana_ec.limits.toml", "signoff/incana_ec.common.toml"]
 name = "incana_ec-eco"
 design = "eco/design.json"
 
-# release 1.2: the slice-number ECO on release 1.1's final database
+# release 1.2: the slice-number ECO and the mends of the patched design, on release 1.1's final database
 [vars]
 stage = "6_final"
 build = "build/incana_ec_eco"

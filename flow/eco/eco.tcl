@@ -731,21 +731,28 @@ proc is_first_stage {inst} {
 
 # the new registers of one domain go into its chains, split by place across the die like the chains'
 # strips, each chain taking as many as bring the domain's chains level; a group goes between two
-# consecutive core-clock flops of its chain, next to no lockup latch and after no synchroniser's first
-# stage, where the pair stands nearest the group
+# consecutive flops of its own clock in its chain, next to no lockup latch and after no synchroniser's
+# first stage, where the pair stands nearest the group. New registers on another clock than the core
+# clock (the AHB side's) go as one group into the chain of their domain whose pair of flops on that clock
+# stands nearest, since a chain changes clock only across a lockup latch
 proc stitch_new_flops {flops} {
+  set main [lindex $::clock_ports 0]
   set report {}
   foreach domain {ao en} {
     set members {}
+    set others {}
     foreach flop $flops {
-      if {([is_switched $flop] ? "en" : "ao") eq $domain} {
+      if {([is_switched $flop] ? "en" : "ao") ne $domain} {
+        continue
+      }
+      set clock [clock_root [$flop findITerm CLK]]
+      if {$clock eq $main} {
         lappend members $flop
+      } else {
+        dict lappend others $clock $flop
       }
     }
     set members [lsort -command compare_x $members]
-    if {![llength $members]} {
-      continue
-    }
     set chains {}
     for {set k 0} {$k < $::scan_chains} {incr k} {
       set chain [scan_chain $k]
@@ -761,7 +768,31 @@ proc stitch_new_flops {flops} {
       }
     }
     set chains [lsort -real -index 1 $chains]
+
+    # other clocks first, each group into the chain with the nearest pair
+    dict for {clock group} $others {
+      set best ""
+      foreach item $chains {
+        lassign $item k mean chain
+        set pair [nearest_pair $chain $group $clock]
+        if {$pair ne "" && ($best eq "" || [lindex $pair 2] < [lindex $best 3])} {
+          set best [list $k $chain {*}$pair]
+        }
+      }
+      if {$best eq ""} {
+        utl::error FLW 324 "no $domain chain has a pair of $clock flops to take new registers"
+      }
+      lassign $best k chain
+      lappend report [splice_group $k $chain $group $clock]
+      set chains [lmap item $chains {
+        expr {[lindex $item 0] == $k ? [list $k [lindex $item 1] [scan_chain $k]] : $item}
+      }]
+    }
+
     # counts that level the chains
+    if {![llength $members]} {
+      continue
+    }
     set lengths [lmap item $chains {llength [lindex $item 2]}]
     set counts [lmap item $chains {expr 0}]
     for {set i 0} {$i < [llength $members]} {incr i} {
@@ -779,15 +810,16 @@ proc stitch_new_flops {flops} {
       set group [lrange $members $start [expr {$start + $count - 1}]]
       incr start $count
       if {[llength $group]} {
-        lappend report [splice_group $k $chain $group]
+        lappend report [splice_group $k $chain $group $main]
       }
     }
   }
   return $report
 }
 
-proc splice_group {index chain group} {
-  set main [lindex $::clock_ports 0]
+# the pair of consecutive flops on the clock, with no lockup latch between them and the first no
+# synchroniser's first stage, that stands nearest the group's centre: {first second distance}, or ""
+proc nearest_pair {chain group clock} {
   set x 0.0
   set y 0.0
   foreach flop $group {
@@ -798,30 +830,34 @@ proc splice_group {index chain group} {
   set x [expr {$x / [llength $group]}]
   set y [expr {$y / [llength $group]}]
   set best ""
-  set best_distance ""
   for {set i 0} {$i < [llength $chain] - 1} {incr i} {
     lassign [lindex $chain $i] first
     lassign [lindex $chain [expr {$i + 1}]] second latched
     if {$latched || [is_first_stage $first]} {
       continue
     }
-    if {[clock_root [$first findITerm CLK]] ne $main || [clock_root [$second findITerm CLK]] ne $main} {
+    if {[clock_root [$first findITerm CLK]] ne $clock || [clock_root [$second findITerm CLK]] ne $clock} {
       continue
     }
     lassign [inst_centre $first] ax ay
     lassign [inst_centre $second] bx by
     set distance [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $first $second]
-      set best_distance $distance
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $first $second $distance]
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 321 "chain $index has no pair of core-clock flops to take new registers"
-  }
-  lassign $best first second
+  return $best
+}
 
-  # walk from the first flop's end, nearest next
+proc splice_group {index chain group clock} {
+  set best [nearest_pair $chain $group $clock]
+  if {$best eq ""} {
+    utl::error FLW 321 "chain $index has no pair of $clock flops to take new registers"
+  }
+  lassign $best first second best_distance
+
+  # walk from the first flop's end, nearest next; a new synchroniser's first stage goes ahead of its
+  # second, so that the chain ends on neither
   set left $group
   set order {}
   lassign [inst_centre $first] cx cy
@@ -839,6 +875,18 @@ proc splice_group {index chain group} {
     lappend order $pick
     set left [lsearch -all -inline -not -exact $left $pick]
     lassign [inst_centre $pick] cx cy
+  }
+  foreach flop $order {
+    if {![is_first_stage $flop]} {
+      continue
+    }
+    set block [ord::get_db_block]
+    set sibling [$block findInst [regsub {stage1(\[\d+\])?\$} [$flop getName] {q\1$}]]
+    if {$sibling eq "NULL" || [lsearch -exact $order $sibling] < 0} {
+      continue
+    }
+    set order [lsearch -all -inline -not -exact $order $sibling]
+    set order [linsert $order [expr {[lsearch -exact $order $flop] + 1}] $sibling]
   }
 
   set input [$second findITerm SCD]
