@@ -873,10 +873,16 @@ def main():
         order.append(name)
 
     def reference_register(name):
-        """A released register on the new one's clock net whose clock port and gating are the same."""
+        """A released register on the new one's clock net whose clock port and gating are the same, the
+        nearest in the hierarchy first, so that the new one takes a clock leaf beside its own unit's."""
         identity = patched.identity(name)
         clock_net = patched.input_pins(name)["CLK"]
-        for other, pin in sorted(patched.loads[clock_net]):
+
+        def nearness(load):
+            shared = os.path.commonprefix([identity, patched.identity(load[0])])
+            return (-len(re.sub(r"[^./]*$", "", shared)), load)
+
+        for other, pin in sorted(patched.loads[clock_net], key=nearness):
             other_identity = patched.identity(other)
             if pin != "CLK" or patched.kind(other) != "flop" or other_identity not in released.named:
                 continue

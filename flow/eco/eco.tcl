@@ -257,6 +257,11 @@ proc add_clock_leaves {} {
     set parent [$block findNet $parent_name]
     set flops [lsort -command compare_x [lmap member $members {lindex $member 0}]]
     set master [lindex $members 0 1]
+    set needed [expr {([llength $flops] + $::eco_leaf_fanout - 1) / $::eco_leaf_fanout}]
+    if {[load_count $parent] + $needed > $::eco_leaf_fanout} {
+      join_sibling_leaves $parent $flops
+      continue
+    }
     for {set start 0} {$start < [llength $flops]} {incr start $::eco_leaf_fanout} {
       set part [lrange $flops $start [expr {$start + $::eco_leaf_fanout - 1}]]
       set switched [is_switched [lindex $part 0]]
@@ -278,6 +283,43 @@ proc add_clock_leaves {} {
     utl::info FLW 312 "$parent_name: [llength $flops] new registers on [expr {([llength $flops] + $::eco_leaf_fanout - 1) / $::eco_leaf_fanout}] $master leaves, $loads loads on the net"
   }
   return $::eco_clock_buffers
+}
+
+# where the reference leaf's parent has no room for another buffer, each new register joins the leaf
+# net under that parent with room left whose driver stands nearest its reference register (the new
+# cells are not placed yet), so it arrives with the leaf's registers
+proc join_sibling_leaves {parent flops} {
+  set leaves {}
+  foreach iterm [$parent getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_tree_cell_master [$inst getMaster]]} {
+      set net [output_net $inst]
+      if {$net ne "NULL"} {
+        lappend leaves $net
+      }
+    }
+  }
+  foreach flop $flops {
+    lassign [inst_centre [eco_inst [dict get $::eco_references [$flop getName]]]] fx fy
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+      if {[load_count $leaf] >= $::eco_leaf_fanout} {
+        continue
+      }
+      lassign [[net_driver $leaf] getAvgXY] found x y
+      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 313 "no leaf under [$parent getName] has room for [$flop getName]"
+    }
+    [$flop findITerm CLK] connect $best
+    utl::info FLW 314 "[$flop getName] joins leaf [$best getName], [load_count $best] loads"
+  }
 }
 
 proc compare_x {a b} {
