@@ -677,18 +677,39 @@ def main():
     def simulated(end, numbers_values, evaluator):
         return end.value(evaluator, numbers_values[1], simulation.mask, numbers_values[0])
 
-    # what the released netlist already computes, by its first driver past buffers
-    reusable = {}
+    # what the released netlist already computes, by its first driver past buffers; an always-on cell may
+    # read only an always-on driver or a port, since a switched one reaches it through a clamp alone
+    def switched_name(name):
+        return name.startswith(SWITCHED_INSTANCE + "/")
+
+    # Of several released drivers of one function (each lane's copy of a configuration bit, say), a cell
+    # takes the one nearest to it in the hierarchy, so that lane 1's new logic never reads lane 2's
+    def nearness(first, second):
+        shared = os.path.commonprefix([first, second])
+        return len(re.sub(r"[^./]*$", "", shared))
+
+    reusable = defaultdict(list)
     for net, number in sorted(old_numbers.items(), key=lambda item: str(item[0])):
-        if number in reusable or net[0] == "const":
+        if net[0] == "const":
             continue
         if net in released.input_nets:
-            reusable[number] = ("port", released.input_nets[net])
+            reusable[number].append(("port", released.input_nets[net]))
             continue
         name, pin = released.drivers[net]
         if released.kind(name) in ("buffer", "tie"):
             continue
-        reusable[number] = ("pin", name, pin)
+        reusable[number].append(("pin", name, pin))
+
+    def nearest_reusable(number, consumer, switched):
+        best = None
+        for item in reusable.get(number, ()):
+            if item[0] == "port":
+                return item
+            if not switched and switched_name(item[1]):
+                continue
+            if best is None or nearness(consumer, item[1]) > nearness(consumer, best[1]):
+                best = item
+        return best
 
     # each endpoint of both netlists: the same structure, else the same simulated values and a proof by
     # truth tables (few anchors) or by ABC (the rest), else changed
@@ -784,13 +805,24 @@ def main():
 
     # nets of the cones to copy that compute what a released net computes, by simulated values, each
     # proved by ABC before the released net is reused in its place
-    released_by_value = {}
+    released_by_value = defaultdict(list)
     for net, value in sorted(old_values.items(), key=lambda item: str(item[0])):
-        if net[0] == "const" or net in released.input_nets or value in released_by_value:
+        if net[0] == "const" or net in released.input_nets:
             continue
         if released.kind(released.drivers[net][0]) in ("buffer", "tie", "gate"):
             continue
-        released_by_value[value] = net
+        released_by_value[value].append(net)
+
+    def nearest_released(value, name):
+        switched = switched_name(name)
+        best = None
+        for net in released_by_value[value]:
+            driver = released.drivers[net][0]
+            if not switched and switched_name(driver):
+                continue
+            if best is None or nearness(name, driver) > nearness(name, released.drivers[best][0]):
+                best = net
+        return best
     roots = [patched.cells[patched.named[name]][1]["D" if pin == "next" else pin][0] for name, pin in changed]
     for name in added_cells:
         roots += list(patched.input_pins(name).values())
@@ -799,15 +831,17 @@ def main():
     seen = set()
     while stack:
         net = stack.pop()
-        if net in seen or net[0] == "const" or net in patched.input_nets or new_numbers[net] in reusable:
+        if net in seen or net[0] == "const" or net in patched.input_nets:
+            continue
+        if nearest_reusable(new_numbers[net], patched.drivers[net][0], True) is not None:
             continue
         seen.add(net)
         name, pin = patched.drivers[net]
         if patched.kind(name) in ("flop", "macro", "clamp", "tie"):
             if patched.identity(name) in released.named or patched.kind(name) == "tie":
                 continue
-        elif new_values[net] in released_by_value:
-            candidates[f"n{len(candidates)}"] = (Endpoint(released_by_value[new_values[net]]), Endpoint(net), net)
+        elif new_values[net] in released_by_value and nearest_released(new_values[net], name) is not None:
+            candidates[f"n{len(candidates)}"] = (Endpoint(nearest_released(new_values[net], name)), Endpoint(net), net)
         stack.extend(patched.input_pins(name).values())
     matched = {}
     if candidates:
@@ -823,18 +857,19 @@ def main():
     new_nets = {}
     order = []
 
-    def source(net):
+    def source(net, consumer, switched):
         number = new_numbers.get(net)
         if net[0] == "const":
             return ("tie", net[1])
-        if number in reusable:
-            kind, *rest = reusable[number]
+        usable = nearest_reusable(number, consumer, switched)
+        if usable is not None:
+            kind, *rest = usable
             if kind == "pin" and released.kind(rest[0]) == "flop":
                 read_registers.add(released.identity(rest[0]))
-            return reusable[number]
+            return usable
         if net in patched.input_nets:
             return ("port", patched.input_nets[net])
-        if net in matched:
+        if net in matched and (switched or not switched_name(matched[net][1])):
             return matched[net]
         name, pin = patched.drivers[net]
         kind = patched.kind(name)
@@ -861,7 +896,7 @@ def main():
                 continue
             if kind == "flop" and pin == "CLK":
                 continue
-            inputs[pin] = source(net)
+            inputs[pin] = source(net, name, switched_name(name) or kind == "clamp")
         outputs = {}
         for pin, (net, direction) in sorted(connections.items()):
             if direction == "output" and (patched.loads.get(net) or net in patched.output_nets.values()):
@@ -899,10 +934,12 @@ def main():
     for name, pin in changed:
         cell_pin = "D" if pin == "next" else pin
         net = patched.cells[patched.named[name]][1][cell_pin][0]
-        value = source(net)
+        switched = switched_name(released.named[name])
+        value = source(net, released.named[name], switched)
         if pin == "next" and name in regated:
             label = f"{patched.named[name]}/enable"
-            inputs = {"A0": ("pin", released.named[name], "Q"), "A1": value, "S": source(new_ends[(name, pin)].enables[0])}
+            inputs = {"A0": ("pin", released.named[name], "Q"), "A1": value,
+                      "S": source(new_ends[(name, pin)].enables[0], released.named[name], switched)}
             output = len(new_nets)
             new_nets[("enable", name)] = output
             new_cells[label] = ("sg13g2_mux2_1", "logic", inputs, {"X": output}, None)

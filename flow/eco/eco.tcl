@@ -315,10 +315,10 @@ proc join_sibling_leaves {parent flops} {
       }
     }
     if {$best eq ""} {
-      utl::error FLW 313 "no leaf under [$parent getName] has room for [$flop getName]"
+      utl::error FLW 360 "no leaf under [$parent getName] has room for [$flop getName]"
     }
     [$flop findITerm CLK] connect $best
-    utl::info FLW 314 "[$flop getName] joins leaf [$best getName], [load_count $best] loads"
+    utl::info FLW 361 "[$flop getName] joins leaf [$best getName], [load_count $best] loads"
   }
 }
 
