@@ -342,9 +342,18 @@ proc wanted_places {insts} {
       dict set place $inst [inst_centre [eco_inst [dict get $::eco_references [$inst getName]]]]
     }
   }
-  foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20} {
+  set ::eco_aim_fallback 0
+  foreach round {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21} {
+    # a cell that has found no aim by the last round takes its released inputs' drivers
+    if {$round == 21} {
+      set ::eco_aim_fallback 1
+    }
     set next {}
     foreach inst $insts {
+      if {$round == 21 && [dict exists $place $inst]} {
+        dict set next $inst [dict get $place $inst]
+        continue
+      }
       set sum_x 0.0
       set sum_y 0.0
       set count 0
@@ -383,11 +392,18 @@ proc wanted_places {insts} {
   return $place
 }
 
-# the other ends of a net as seen from one pin: a new cell's current aim, a released pin's place; an
-# input on a released net sees only its driver, since the net's other loads may lie far away
+# the other ends of a net as seen from one pin: a new cell's current aim, a released pin's place. An
+# input on a released net sees only the driver of the member of its buffer tree that stands nearest
+# the cell's current aim (each buffer on the way counting as eco_level_cost um), since the net's other
+# loads may lie far away and the reused-signal step takes that member afterwards. Without an aim yet, it
+# sees the driver only where the net has no buffer tree: a configuration bit's driver across the die
+# drew the second build's new packer logic 600 um away from its lane
 proc terminal_points {net iterm new place} {
   set points {}
   set input [$iterm isInputSignal]
+  if {$input && ![net_is_new $net $new] && [net_driver $net] ne ""} {
+    return [nearest_member_point $net [$iterm getInst] $place]
+  }
   foreach other [$net getITerms] {
     if {$other eq $iterm} {
       continue
@@ -417,6 +433,41 @@ proc terminal_points {net iterm new place} {
     }
   }
   return $points
+}
+
+proc nearest_member_point {net inst place} {
+  set name [$net getName]
+  if {![info exists ::eco_tree_points($name)]} {
+    set ::eco_tree_points($name) {}
+    foreach item [buffer_tree_levels $net] {
+      lassign $item member level
+      set driver [net_driver $member]
+      if {$driver ne ""} {
+        lassign [$driver getAvgXY] found x y
+        lappend ::eco_tree_points($name) [list $x $y $level]
+      }
+    }
+  }
+  set members $::eco_tree_points($name)
+  if {![dict exists $place $inst]} {
+    if {[llength $members] == 1 || $::eco_aim_fallback} {
+      return [list [lrange [lindex $members 0] 0 1]]
+    }
+    return {}
+  }
+  lassign [dict get $place $inst] ax ay
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set best_distance ""
+  foreach item $members {
+    lassign $item x y level
+    set distance [expr {abs($x - $ax) + abs($y - $ay) + $level * $::eco_level_cost * $dbu}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return [list $best]
 }
 
 proc net_is_new {net new} {
