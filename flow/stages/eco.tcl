@@ -97,7 +97,19 @@ if {$step eq "cones"} {
 
   # setup on failing paths through touched nets
   read_eco_names $::env(FLOW_PATCH)
+  set masters {}
+  foreach cell $placed_here {
+    dict set masters $cell [[$cell getMaster] getName]
+  }
   set faster [speed_up_touched_paths $touched 300 0.4 0.03 sg13g2_buf_8 eco_drive]
+  # a buffer placed above and then taken a size up no longer fits its gap, so it is placed again
+  # with the other changed cells
+  set placed_here [lmap cell $placed_here {
+    if {[[$cell getMaster] getName] ne [dict get $masters $cell]} {
+      continue
+    }
+    set cell
+  }]
   foreach cell [concat $placed_here $faster] {
     foreach iterm [$cell getITerms] {
       if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
@@ -111,6 +123,8 @@ if {$step eq "cones"} {
   if {[llength $missed]} {
     keep_untouched_nets $touched
     repair_timing -hold -hold_margin $hold_margin -verbose
+    # the supply nets were kept too, and fill under moved cells cannot go while they are
+    unset_dont_touch [get_nets -hierarchical *]
   } else {
     utl::info FLW 331 "hold met at every touched endpoint, no hold repair"
   }
