@@ -7,7 +7,21 @@ Release 1.2 (in progress)
 Release 1.2 is a functional ECO on release 1.1's final database. Bits 30:24
 of ``SLICE_BYTESn`` hold the slice's number, and an empty queue reads as zero
 in all 32 bits (:doc:`interface`, "Counters and slice byte counts"; review
-findings DR-27 to DR-31). Release 1.1's RTL, testbench, design file and flow
+findings DR-27 to DR-31). The same patch mends six defects of that design:
+
+* a lane drops every word before its next ``SLICE`` word (after its enable
+  bit is set again, after ``rst_n``, after lanes 1 and 2 are powered up);
+* a slice keeps the ``EPB`` with which it started, also through ``hresetn``;
+* ``mb_type`` bin 0 of EI slices takes condTermFlagN = 1 from a neighbour
+  with ``base_mode_flag`` = 1 (:doc:`syntax`, "Neighbour terms");
+* a ``TABLE`` write that the core side has taken survives ``hresetn`` and
+  the access behind it;
+* the synchronizers between the two domains have no reset, so neither reset
+  changes their outputs between destination edges, and ``STATUS`` follows
+  the core domain through ``hresetn``;
+* the initialization engine's control flops and ``table_req`` are reset
+  through ``core_run``, so nothing that feeds a table pin flop changes between
+  clock edges. Release 1.1's RTL, testbench, design file and flow
 stay as they are, so ``make`` still rebuilds it. The ECO's RTL and testbench
 changes are ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src``
 applies to a copy under ``build/incana_ec_eco/src``. ``eco/design.json``
@@ -16,11 +30,14 @@ the locked limits, a ``[frozen]`` table on release 1.1's final database and
 goals on the cells added, removed and moved.
 
 It is not released. The first build of ``make eco`` (row 34,
-:doc:`../runs/19_slice_number_eco`) passes DRC, LVS, equivalence, the
-testbench, coverage, mutants, ``[frozen]`` (no released cell moved) and the
-gate-level checks, and misses setup by 1.144 ns on lane 2's new read path
-and two electrical limits on rerouted nets. A driver of release 1.1 must
-keep reading only bit 31 of an empty ``SLICE_BYTESn``.
+:doc:`../runs/19_slice_number_eco`), before the mends, passed DRC, LVS,
+equivalence, the testbench, coverage, mutants, ``[frozen]`` (no released cell
+moved) and the gate-level checks, and missed setup by 1.144 ns on lane 2's new
+read path and two electrical limits on rerouted nets. The second attempt, with
+the mends (:doc:`../runs/20_defect_mends_eco`), missed setup by 2.156 ns on lane 1's
+binarizer into its context selector, since the ``mb_type`` mend makes the ECO
+copy that path's adder whole, and two electrical checks (row 35). A driver of
+release 1.1 must keep reading only bit 31 of an empty ``SLICE_BYTESn``.
 
 Wall time on this host, 15 cores. Release 1.1 rebuilt from empty folders in
 this checkout by ``make final``: synthesis and floorplan 1.7 min, placement

@@ -371,3 +371,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - sign-off drc and lvs clean; 0 antenna nets
      - 1,026,390
      - :doc:`19_slice_number_eco`, ``19_signoff.txt``
+   * - 35 release 1.2 ECO with the mends, second attempt
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow 26f37be, one repairs round
+     - final stage; sign-off slack, electrical, equiv and goals only: slack and electrical fail, equiv passes
+     - -2.156
+     - -27.15
+     - +0.010
+     - 0
+     - not run
+     - not measured
+     - :doc:`20_defect_mends_eco`, ``20_signoff.txt``

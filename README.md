@@ -24,15 +24,26 @@ before them.
 
 **Release 1.2 is in progress and not signed off.** It is an ECO on release
 1.1's final database that adds a slice number to `SLICE_BYTESn[30:24]` and
-reads an empty queue as zero (DR-27 to DR-31): the RTL and testbench changes
-are patches in `eco/`, `make eco` builds the ECO's database, and
-`signoff/incana_ec_eco.toml` is its own sign-off configuration. Its first
-build (row 34, [runs/19](runs/19_slice_number_eco.rst), flow commit 91b2a75)
-ended `SIGNOFF FAIL` with 27 checks passing: setup misses by 1.144 ns on the
-new read path, and two nets that the ECO rerouted are just over their slew
-and load limits. Both stand in `signoff/pending`.
-`bash .ci/run` passed on a clean clone of 91b2a75 (6 passed, 0 failed,
-17 min).
+reads an empty queue as zero (DR-27 to DR-31), and mends six defects of that
+patched design: words before a lane's next `SLICE` word are dropped, a slice
+keeps the `EPB` it started with, `mb_type` bin 0 of EI slices takes a term
+from a `base_mode_flag` = 1 neighbour, a `TABLE` write taken before `hresetn`
+is kept, the crossing synchronizers have no reset, and the table engine's
+control flops are reset through `core_run` (commit d8e7af2). The RTL and
+testbench changes are patches in `eco/`, `make eco` builds the ECO's
+database, and `signoff/incana_ec_eco.toml` is its own sign-off configuration.
+The patched RTL passes the bench (ten runs), coverage and mutants, and the
+gate-level `split-sim` fails on the netlist of the patch before the mends and
+passes after them. The layout's second attempt is in
+[runs/20](runs/20_defect_mends_eco.rst); its final database (row 35) misses setup by 2.156 ns on lane 1's binarizer into its
+context selector, whose adder the `mb_type` mend makes the ECO copy whole, and
+two electrical checks; both stand in `signoff/pending`. That build ran the
+sessions from the first repairs round on after their scripts changed, with
+the earlier sessions' stamps written again by hand, and one repairs round
+where the chain has two, since the second stopped on `EST-0104`.
+`bash .ci/run` passed on a clean clone of 26f37be (7 passed, 0 failed). The
+whole sign-off run of release 1.1 on its rebuild in this checkout, with the
+crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
 ## Targets and results
 
@@ -76,14 +87,16 @@ Closed:
 
 Open:
 
-- DR-27 (empty slice-count reads) and DR-28 to DR-31 (a slice number in
-  each count, which answers DR-20): release 1.2's ECO. Its patched RTL and
-  testbench pass the bench, coverage and mutant checks, and its first build
-  passes DRC, LVS, equivalence, the gate-level checks and `[frozen]` with no
-  released cell moved, but misses setup by 1.144 ns and two electrical
-  limits (`signoff/pending`, [runs/19](runs/19_slice_number_eco.rst)). The
-  chain has not yet been rebuilt by one `make eco` from a clean checkout,
-  and `make signoff` has not been run with it.
+- DR-27 (empty slice-count reads), DR-28 to DR-31 (a slice number in each
+  count, which answers DR-20) and the six mends: release 1.2's ECO. Its
+  patched RTL and testbench pass the bench, coverage and mutant checks.
+  Its second layout attempt (row 35, [runs/20](runs/20_defect_mends_eco.rst))
+  misses setup by 2.156 ns and two electrical checks; DRC, LVS, `[frozen]`,
+  the gate-level checks and the target check were not run on it. Two of the
+  three attempts that the requirements allow have been made; the third is a
+  patch at the `mb_type` term in place of the copied adder. The chain has not been rebuilt by one `make eco` from a
+  clean checkout since its last changes, and `make signoff` has not been run
+  with it.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
