@@ -49,6 +49,11 @@ ECO_LIBERTY := $(SLOW_CELLS) $(foreach macro,$(ECO_MACROS),$(PDK_ROOT)/ihp-sg13g
 ECO_UNITS := u_lane0.u_pack. u_sw/u_lane1.u_pack. u_sw/u_lane2.u_pack. u_lane0.u_binz.bin_valid \
   u_sw/u_lane1.u_binz.bin_valid u_sw/u_lane2.u_binz.bin_valid u_lane0.u_ctxsel. u_sw/u_lane1.u_ctxsel. \
   u_sw/u_lane2.u_ctxsel. u_regs. u_init. u_iso.
+# the context selectors of lanes 1 and 2, where the mb_type mend changes a term that only the
+# mb_type rule selects: their registers keep the released cones, whose loads of the old term take the
+# new one (scripts/eco_cones.py, rectification). The second attempt copied their cones whole and missed
+# setup by 2.16 ns into bin_ctx
+ECO_RECTIFY := u_sw/u_lane1.u_ctxsel. u_sw/u_lane2.u_ctxsel.
 ECO_ANTENNA_SESSIONS := 2
 ECO_FLOW = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(ECO_BUILD) FLOW_THREADS=$(BACKEND_THREADS) FLOW_VARIANT=
 ECO_OPENROAD = openroad -exit -no_splash -threads $(BACKEND_THREADS)
@@ -68,13 +73,13 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
 
 # the cones to copy, and the proofs that the other registers keep their function (reports/eco_cones.txt)
 $(ECO_BUILD)/eco_cones.stamp: $(ECO_BUILD)/1_synth.v $(ECO_RELEASED_SYNTH) FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/1_synth.v $(ECO_RELEASED_SYNTH) scripts/eco_cones.py $(ECO_LIBERTY) --text "$(ECO_UNITS)" \
+	@$(STAMP) $@ $(ECO_BUILD)/1_synth.v $(ECO_RELEASED_SYNTH) scripts/eco_cones.py $(ECO_LIBERTY) --text "$(ECO_UNITS)" --text "$(ECO_RECTIFY)" \
 	  --text "$(YOSYS_VERSION)"
 
 $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/eco_cones.stamp
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/proofs
 	$(PYTHON) scripts/eco_cones.py $(ECO_RELEASED_SYNTH) $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/proofs/eco_cones.tcl \
-	  $(ECO_BUILD)/reports/eco_cones.txt --units $(ECO_UNITS) --liberty $(ECO_LIBERTY)
+	  $(ECO_BUILD)/reports/eco_cones.txt --units $(ECO_UNITS) --rectify $(ECO_RECTIFY) --liberty $(ECO_LIBERTY)
 	mv $(ECO_BUILD)/proofs/eco_cones.tcl $@
 
 # sessions; each one that changes nets lists them beside its database, for the repairs and antennas
@@ -95,8 +100,9 @@ $(eval $(call eco_session,5_eco_scan,$(ECO_BUILD)/5_eco_cones.odb $(ECO_BUILD)/e
 $(eval $(call eco_session,5_eco_routed,$(ECO_BUILD)/5_eco_scan.odb,route))
 
 # repair rounds, each on its input's extraction, which writes no database; a round's changes are timed
-# by the next extraction
-ECO_REPAIR_ROUNDS := 2
+# by the next extraction. One round: in the second attempt the second round stopped with EST-0104
+# (inconsistent parasitics state) at its first resize of a cell that the first round had added
+ECO_REPAIR_ROUNDS := 1
 ECO_REPAIRED_DBS := $(patsubst %,$(ECO_BUILD)/5_eco_repaired_%.odb,$(shell seq 1 $(ECO_REPAIR_ROUNDS)))
 ECO_REPAIR_INPUTS := $(ECO_BUILD)/5_eco_routed.odb $(ECO_REPAIRED_DBS)
 define eco_repair_round

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# run as: python3 scripts/eco_cones.py RELEASED.v PATCHED.v PATCH.tcl REPORT.txt --units PREFIX... --liberty LIBERTY...
+# run as: python3 scripts/eco_cones.py RELEASED.v PATCHED.v PATCH.tcl REPORT.txt --units PREFIX... [--rectify PREFIX...] --liberty LIBERTY...
 import argparse
+import copy
 import hashlib
 import os
 import re
@@ -612,6 +613,69 @@ class Blif:
             out.write("\n".join(self.lines) + "\n.end\n")
 
 
+def substitute_design(released, patched, old_numbers, new_numbers, substitutions):
+    """The released netlist in which the loads of each released net of a substitution read a copy of the
+    patched net's whole cone back to registers, ports and macros, for the proof of a rectification."""
+    anchor_nets = {}
+    for net, number in old_numbers.items():
+        if net[0] == "const" or net in released.input_nets or net not in released.drivers:
+            anchor_nets.setdefault(number, net)
+        elif released.kind(released.drivers[net][0]) in ("flop", "macro", "clamp"):
+            anchor_nets.setdefault(number, net)
+    design = copy.copy(released)
+    design.cells = dict(released.cells)
+    copied = set()
+
+    def mapped(net):
+        if net[0] == "const":
+            return net
+        if net in patched.drivers and patched.kind(patched.drivers[net][0]) == "tie":
+            return ("const", TIE[patched.cells[patched.drivers[net][0]][0]])
+        if (net in patched.input_nets or net not in patched.drivers
+                or patched.kind(patched.drivers[net][0]) in ("flop", "macro", "clamp")):
+            if new_numbers[net] not in anchor_nets:
+                sys.exit(f"eco_cones: the rectification reads {net}, which the released netlist lacks")
+            return anchor_nets[new_numbers[net]]
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            name = patched.drivers[item][0]
+            if name in copied:
+                continue
+            inputs = patched.input_pins(name)
+            waiting = [other for other in inputs.values() if other[0] != "const" and other in patched.drivers
+                       and patched.kind(patched.drivers[other][0]) not in ("flop", "macro", "clamp", "tie")
+                       and patched.drivers[other][0] not in copied]
+            if waiting:
+                stack.append(item)
+                stack.extend(waiting)
+                continue
+            copied.add(name)
+            master, connections = patched.cells[name]
+            design.cells["rectify/" + name] = (master, {
+                pin: ((("rectify",) + other) if direction == "output" else mapped(other), direction)
+                for pin, (other, direction) in connections.items()})
+        return ("rectify",) + net
+
+    for old_net, new_net in substitutions:
+        value = mapped(new_net)
+        for cell, pin in released.loads.get(old_net, ()):
+            master, connections = design.cells[cell]
+            connections = dict(connections)
+            connections[pin] = (value, connections[pin][1])
+            design.cells[cell] = (master, connections)
+    design.drivers = {}
+    design.loads = defaultdict(list)
+    for name, (master, connections) in design.cells.items():
+        for pin, (net, direction) in connections.items():
+            if direction == "output":
+                design.drivers[net] = (name, pin)
+            else:
+                design.loads[net].append((name, pin))
+    design.named = {design.identity(name): name for name in design.cells}
+    return design
+
+
 def prove_with_abc(released, patched, old_numbers, new_numbers, functions, pairs, folder, stem):
     """ABC's equivalence check of endpoint pairs: one miter with an output for each pair, swept by SAT;
     returns the labels whose miter output ABC reduces to zero."""
@@ -655,10 +719,12 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--units", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--rectify", nargs="*", default=[])
     arguments = parser.parse_args()
     released_path, patched_path, patch_path, report_path = (arguments.released, arguments.patched, arguments.patch,
                                                             arguments.report)
     units = arguments.units
+    rectify_units = arguments.rectify
     folder = os.path.dirname(os.path.abspath(patch_path))
     liberty, functions = read_liberty(arguments.liberty)
     released = Design(read_netlist(released_path), liberty, "incana_ec")
@@ -700,11 +766,16 @@ def main():
             continue
         reusable[number].append(("pin", name, pin))
 
+    # released nets after a rectification's substitutions change their function, so no copy reads them
+    forbidden = set()
+
     def nearest_reusable(number, consumer, switched):
         best = None
         for item in reusable.get(number, ()):
             if item[0] == "port":
                 return item
+            if released.cells[item[1]][1][item[2]][0] in forbidden:
+                continue
             if not switched and switched_name(item[1]):
                 continue
             if best is None or nearness(consumer, item[1]) > nearness(consumer, best[1]):
@@ -820,6 +891,8 @@ def main():
             driver = released.drivers[net][0]
             if not switched and switched_name(driver):
                 continue
+            if net in forbidden:
+                continue
             if best is None or nearness(name, driver) > nearness(name, released.drivers[best][0]):
                 best = net
         return best
@@ -851,6 +924,88 @@ def main():
             name, pin = released.drivers[old_net]
             matched[net] = ("pin", name, pin)
 
+    # rectification: in the units named by --rectify, a changed register keeps its released cone, and
+    # the loads of a few released nets inside it take the function of their patched twins instead. A
+    # twin is a patched net that computes what a released net computes under every simulated pattern but
+    # that ABC does not prove equal to it: the patch changes it only in rare states (a context rule
+    # that few patterns select, say). The twins chosen are the first ones on each path from the
+    # registers, those with no other twin before them; the released netlist with their substitutions is
+    # then proved equal to the patched one by ABC at every register after them. A unit without twins,
+    # or whose proof fails, takes the cone copy as before
+    def fanout_nets(net):
+        found = set()
+        stack = [net]
+        while stack:
+            item = stack.pop()
+            for cell, pin in released.loads.get(item, ()):
+                if released.kind(cell) not in ("logic", "buffer"):
+                    continue
+                for out_pin, (out_net, direction) in released.cells[cell][1].items():
+                    if direction == "output" and out_net not in found:
+                        found.add(out_net)
+                        stack.append(out_net)
+        return found
+
+    def cone_nets(design, starts, evaluator):
+        found = set()
+        stack = list(starts)
+        while stack:
+            net = stack.pop()
+            if net in found or evaluator.is_anchor(net):
+                continue
+            found.add(net)
+            stack.extend(design.input_pins(design.drivers[net][0]).values())
+        return found
+
+    ends_of_net = defaultdict(set)
+    for key, end in old_ends.items():
+        if key[1] == "clock":
+            continue
+        for net in end.nets():
+            ends_of_net[net].add(key)
+    twins = {net: old_end.net for label, (old_end, new_end, net) in candidates.items() if net not in matched}
+    rectified = {}
+    rectify_notes = []
+    for prefix in rectify_units:
+        group = {key for key in changed if key[1] == "next" and key[0].startswith(prefix) and key[0] not in regated}
+        if not group:
+            rectify_notes.append(f"{prefix}: no changed register")
+            continue
+        cone = cone_nets(patched, [net for key in group for net in new_ends[key].nets()], new_functions)
+        group_twins = {net for net in cone if net in twins}
+        first = []
+        for net in sorted(group_twins, key=str):
+            before = cone_nets(patched, patched.input_pins(patched.drivers[net][0]).values(), new_functions)
+            if not before & group_twins:
+                first.append(net)
+        if not first:
+            rectify_notes.append(f"{prefix}: no twin in the changed registers' cones; cone copy")
+            continue
+        chosen = [(twins[net], net) for net in first]
+        proof = substitute_design(released, patched, old_numbers, new_numbers, chosen)
+        proof_numbers = signatures.of(proof)
+        proof_ends = endpoints(proof)
+        affected = set(group)
+        for r, _ in chosen:
+            for net in fanout_nets(r) | {r}:
+                affected |= ends_of_net.get(net, set())
+        pairs = {f"r{index}": (proof_ends[key], new_ends[key], key) for index, key in enumerate(sorted(affected))}
+        labels = prove_with_abc(proof, patched, proof_numbers, new_numbers, functions, pairs, folder,
+                                "rectify_" + re.sub(r"[^\w]", "_", prefix))
+        places = ", ".join(f"{released.drivers[r][0]} <- {patched.drivers[p][0]}" for r, p in chosen)
+        if len(labels) != len(pairs):
+            rectify_notes.append(f"{prefix}: ABC did not prove {len(pairs) - len(labels)} of {len(pairs)} registers "
+                                 f"with the twins at {places}; cone copy")
+            continue
+        rectified[prefix] = (group, chosen, len(pairs))
+        rectify_notes.append(f"{prefix}: {len(group)} changed registers mended at {len(chosen)} nets, "
+                             f"{len(pairs)} registers after them proved by ABC")
+    rectified_keys = {key for group, _, _ in rectified.values() for key in group}
+    changed = [key for key in changed if key not in rectified_keys]
+    substitutions = [(r, p) for _, chosen, _ in rectified.values() for r, p in chosen]
+    for r, _ in substitutions:
+        forbidden.update(fanout_nets(r))
+
     # cone copy
     read_registers = set()
     new_cells = {}
@@ -869,7 +1024,8 @@ def main():
             return usable
         if net in patched.input_nets:
             return ("port", patched.input_nets[net])
-        if net in matched and (switched or not switched_name(matched[net][1])):
+        if (net in matched and (switched or not switched_name(matched[net][1]))
+                and released.cells[matched[net][1]][1][matched[net][2]][0] not in forbidden):
             return matched[net]
         name, pin = patched.drivers[net]
         kind = patched.kind(name)
@@ -947,6 +1103,14 @@ def main():
             value = ("net", output)
         reconnections.append((released.named[name], cell_pin, value))
 
+    # rectifications: the loads of each chosen released net move to the copy of its patched net
+    load_moves = []
+    for r, p in substitutions:
+        name, pin = released.drivers[r]
+        value = source(p, name, switched_name(name))
+        loads = sorted({cell for cell, _ in released.loads.get(r, ())})
+        load_moves.append((name, pin, value, loads))
+
     with open(patch_path, "w") as out:
         out.write("set eco_cells {\n")
         for name in order:
@@ -960,6 +1124,11 @@ def main():
         out.write("set eco_reconnections {\n")
         for name, pin, value in reconnections:
             out.write(f"  {{{{{db_name(name)}}} {pin} {tcl_source(value)}}}\n")
+        out.write("}\n")
+        out.write("set eco_load_moves {\n")
+        for name, pin, value, loads in load_moves:
+            loads_text = " ".join(f"{{{db_name(load)}}}" for load in loads)
+            out.write(f"  {{{{{db_name(name)}}} {pin} {tcl_source(value)} {{{loads_text}}}}}\n")
         out.write("}\n")
 
     kinds = defaultdict(int)
@@ -977,12 +1146,20 @@ def main():
                   f"{len(proved)}, by ABC {len(abc_proved)}, different outside the units {len(kept)}, changed {len(changed)}; "
                   f"new registers and clamps {len(added_cells)}\n")
         out.write(f"units copied: {' '.join(units)}\n")
+        out.write(f"units rectified where a substitution set is found: {' '.join(rectify_units) or 'none'}\n")
         out.write(f"nets of the copy that released nets compute: {len(candidates)} by simulation, {len(matched)} proved and reused\n")
         out.write(f"cells to copy {len(new_cells)}: " + ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds)) + "\n")
         out.write(f"nets of the copy {len(new_nets)}\n")
         out.write("\nchanged endpoints\n")
         for name, pin in changed:
             out.write(f"  {name}/{pin}\n")
+        out.write("\nrectifications (released net <- its patched twin)\n")
+        for note in rectify_notes:
+            out.write(f"  {note}\n")
+        for prefix, (group, chosen, proved_count) in sorted(rectified.items()):
+            for r, p in chosen:
+                driver = released.drivers[r]
+                out.write(f"  {prefix}: {driver[0]}/{driver[1]} <- {patched.drivers[p][0]}/{patched.drivers[p][1]}\n")
         out.write("\nendpoints outside the units whose function differs (synthesis choices; kept as released)\n")
         for name, pin in kept:
             out.write(f"  {name}/{pin}\n")
