@@ -36,7 +36,14 @@ moved) and the gate-level checks, and missed setup by 1.144 ns on lane 2's new
 read path and two electrical limits on rerouted nets. The second attempt, with
 the mends (:doc:`../runs/20_defect_mends_eco`), missed setup by 2.156 ns on lane 1's
 binarizer into its context selector, since the ``mb_type`` mend makes the ECO
-copy that path's adder whole, and two electrical checks (row 35). A driver of
+copy that path's adder whole, and two electrical checks (row 35). The third
+attempt (:doc:`../runs/21_defect_mends_eco`, row 36) tried to patch the
+released context selectors at nets that the patch changes only in rare states
+instead. No such substitution could be proved, so the copy stayed. Setup
+missed by 2.622 ns, and recovery and one capacitance limit also missed;
+``equiv``, ``crossings`` and ``frozen`` passed. Release 1.2's layout has thus
+missed in three attempts. The best figure with the mends is -2.156 ns, and
+a new run of the patched RTL is the remaining way. A driver of
 release 1.1 must keep reading only bit 31 of an empty ``SLICE_BYTESn``.
 
 Wall time on this host, 15 cores. Release 1.1 rebuilt from empty folders in

@@ -381,3 +381,13 @@ columns stay empty until routing. Each run has its own record in this folder.
      - not run
      - not measured
      - :doc:`20_defect_mends_eco`, ``20_signoff.txt``
+   * - 36 release 1.2 ECO with the mends, third attempt
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow 43528c0, one repairs round
+     - final stage; sign-off slack, electrical, equiv, crossings and frozen only: slack and electrical fail, the other three pass
+     - -2.622
+     - -39.54
+     - +0.010
+     - 0
+     - not run
+     - not measured
+     - :doc:`21_defect_mends_eco`, ``21_signoff.txt``

@@ -16,7 +16,7 @@ reference cache.
 applicable: frozen, rebuilt, levels, faults`.** It is the RTL of commit
 e474ab2 built by the flow of commit 99a56f5 (row 33 of the
 [runs table](runs/runs.rst), [A repeatable chain](runs/18_repeatable_chain.rst)).
-`signoff/pending` is empty, and `make signoff` from a clean checkout rebuilt
+`signoff/pending` holds no row of its configuration, and `make signoff` from a clean checkout rebuilt
 the same final DEF, netlist and sign-off figures. Release 1.1 replaces
 release 1.0, which no clean checkout rebuilt. The
 [release notes](doc/release_notes.rst) cover both releases and the work
@@ -34,14 +34,21 @@ testbench changes are patches in `eco/`, `make eco` builds the ECO's
 database, and `signoff/incana_ec_eco.toml` is its own sign-off configuration.
 The patched RTL passes the bench (ten runs), coverage and mutants, and the
 gate-level `split-sim` fails on the netlist of the patch before the mends and
-passes after them. The layout's second attempt is in
-[runs/20](runs/20_defect_mends_eco.rst); its final database (row 35) misses setup by 2.156 ns on lane 1's binarizer into its
-context selector, whose adder the `mb_type` mend makes the ECO copy whole, and
-two electrical checks; both stand in `signoff/pending`. That build ran the
-sessions from the first repairs round on after their scripts changed, with
-the earlier sessions' stamps written again by hand, and one repairs round
-where the chain has two, since the second stopped on `EST-0104`.
-`bash .ci/run` passed on a clean clone of 26f37be (7 passed, 0 failed). The
+passes after them. The layout has now missed in three attempts (rows 34 to
+36). The third, [runs/21](runs/21_defect_mends_eco.rst), is one `make eco`
+from the cones session with the flow of commit 43528c0, and no stamp was
+written by hand. The ECO script that ran differed from the committed one in
+its text only; both write the same patch file. Its final database (row 36) misses setup by 2.622 ns on lane
+1's binarizer into its context selector. The `mb_type` mend changes the
+selector's whole adder, and the ECO copies that adder from the patched
+synthesis, 19 gates deep. An attempt to patch the released cone at "twin"
+nets instead could not be proved, because the patched synthesis restructures
+that cone. The best figure with the mends is row 35's -2.156 ns
+([runs/20](runs/20_defect_mends_eco.rst)). Row 36 also misses iso setup
+(-1.453 ns), recovery (-0.097 ns) and one capacitance limit. `crossings`,
+`frozen` and `equiv` pass on it. Each miss stands in `signoff/pending`. The
+next step is a new run of the patched RTL.
+`bash .ci/run` passed on a clean clone of 43528c0 (7 passed, 0 failed). The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
@@ -90,13 +97,15 @@ Open:
 - DR-27 (empty slice-count reads), DR-28 to DR-31 (a slice number in each
   count, which answers DR-20) and the six mends: release 1.2's ECO. Its
   patched RTL and testbench pass the bench, coverage and mutant checks.
-  Its second layout attempt (row 35, [runs/20](runs/20_defect_mends_eco.rst))
-  misses setup by 2.156 ns and two electrical checks; DRC, LVS, `[frozen]`,
-  the gate-level checks and the target check were not run on it. Two of the
-  three attempts that the requirements allow have been made; the third is a
-  patch at the `mb_type` term in place of the copied adder. The chain has not been rebuilt by one `make eco` from a
-  clean checkout since its last changes, and `make signoff` has not been run
-  with it.
+  Three layout attempts missed (rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst)
+  to [runs/21](runs/21_defect_mends_eco.rst)). The best setup with the mends is
+  -2.156 ns (row 35), and row 36 gave -2.622 ns. What limits it: the copied
+  context-selector adder of lane 1 (19 gates, 7 ns) on a path that release 1.1
+  meets only with later capture clocks. Row 36 passed `equiv`, `crossings`
+  (the mends' crossing entries) and `frozen`. DRC, LVS, the other sign-off
+  checks, the gate-level checks and the target check were not run on it. A
+  new run of the patched RTL is the remaining way. `make signoff` has not been
+  run with the ECO.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
