@@ -106,8 +106,24 @@ The target check ran on the final database with the recipe of ``make
 eco-check-targets`` (its make target would have rebuilt the chain, since the
 stamps follow the script's text): 14 of 15 passed, and ``placed_timing``
 failed on the -2.622 ns. Utilization is 55.8% of the L, and the chains are
-1,029 to 941 flops (ratio 1.094). The gate-level checks (``make eco-gate``,
-which reads the final netlist without rebuilding it) are below.
+1,029 to 941 flops (ratio 1.094). The gate-level checks ran by ``make eco-gate``, which reads the final
+netlist without rebuilding it:
+
+* ``scan-flush`` passed (8 chains, 2,058 shift cycles), as did ``iso-sim``
+  (953 bytes of lane 0 bit-exact) and ``power-cycle`` (all three streams
+  bit-exact). The RTL ``four-state`` run passed too.
+* ``split-sim`` passed all three cases (``ready_split``, ``request_split`` and
+  ``pin_split``) on the final netlist and, run by its own make target, on the
+  patched synthesis. Its first run stopped before simulating, because
+  ``tests/gate/netlist.py flops`` took only a plain flop and the final
+  netlist's registers are scan flops. It now also takes a scan flop, whose D
+  the bench selects with ``scan_en`` held at 0 (commit after 478d6c1).
+* **Miss:** ``four-state`` at gate level (``GATE_LEVEL=1``) failed with 3
+  errors. ``scan_out[1]`` is unknown at 29, 31 and 33 us, after both resets.
+  In this build, chain 1 ends at ``u_init.read_addr[29]``. Its reset comes
+  through the new ``engine_rst_n`` gate (``eco_g_262``, ``o21ai_1``, with
+  ``test_mode``) and two buffers. The cause was not found in this session.
+  Release 1.1's netlist passed the same check (row 33).
 
 What limits it
 --------------

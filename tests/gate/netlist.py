@@ -702,7 +702,9 @@ def flops(design, arguments):
                 fail(f'register {register}: {len(found)} cells, expected one')
             instance = found[0]
             flop = instance.cell.flop
-            if flop is None or flop.get('next_state') != 'D' or flop.get('clocked_on') != 'CLK':
+            # a scan flop takes D while SCE is 0, as the bench holds scan_en
+            if (flop is None or flop.get('next_state') not in ('D', "(SCE*SCD)+(SCE'*D)")
+                    or flop.get('clocked_on') != 'CLK'):
                 fail(f'register {register}: {instance.cell.name} {instance.name} is not a flop clocked on CLK from D')
             base = reference(instance.path)
             handle.write(f'// {register}: {instance.cell.name} {instance.name}\n')

@@ -102,8 +102,12 @@ Open:
   -2.156 ns (row 35), and row 36 gave -2.622 ns. What limits it: the copied
   context-selector adder of lane 1 (19 gates, 7 ns) on a path that release 1.1
   meets only with later capture clocks. Row 36 passed `equiv`, `crossings`
-  (the mends' crossing entries) and `frozen`. DRC, LVS, the other sign-off
-  checks, the gate-level checks and the target check were not run on it. A
+  (the mends' crossing entries) and `frozen`. Of the gate-level checks,
+  `scan-flush`, `iso-sim`, `power-cycle` and `split-sim` passed on it.
+  `four-state` at gate level failed: `scan_out[1]` is unknown after the
+  resets, and the cause is not yet found. The target check passed 14 of 15
+  (`placed_timing` failed). DRC, LVS and the other sign-off checks were not
+  run on it. A
   new run of the patched RTL is the remaining way. `make signoff` has not been
   run with the ECO.
 - DR-23: the switched region's rows stay 63% used after placement, since an
