@@ -119,11 +119,20 @@ netlist without rebuilding it:
   netlist's registers are scan flops. It now also takes a scan flop, whose D
   the bench selects with ``scan_en`` held at 0 (commit after 478d6c1).
 * **Miss:** ``four-state`` at gate level (``GATE_LEVEL=1``) failed with 3
-  errors. ``scan_out[1]`` is unknown at 29, 31 and 33 us, after both resets.
-  In this build, chain 1 ends at ``u_init.read_addr[29]``. Its reset comes
-  through the new ``engine_rst_n`` gate (``eco_g_262``, ``o21ai_1``, with
-  ``test_mode``) and two buffers. The cause was not found in this session.
-  Release 1.1's netlist passed the same check (row 33).
+  errors: ``scan_out[1]`` is unknown at 29, 31 and 33 ns. The bench asserts
+  both resets at about 28 ns, from an unknown power-up state.
+  * In this build, chain 1 ends at ``u_init.read_addr[29]``. Defect 6's mend
+    resets that flop through ``engine_rst_n``, which in functional mode is
+    ``u_init.core_run``: a flop without reset that samples the core reset on
+    ``clk``.
+  * So the flop clears only at the first ``clk`` edge after ``rst_n`` falls.
+    A probe of the same simulation shows ``core_run`` 1 and
+    ``read_addr[29]`` unknown until 33 ns, then both 0.
+  * Release 1.1's chains end on flops that ``rst_n`` clears at once, and its
+    netlist passed the same check (row 33).
+  * This is the mend's intended timing. What misses is that a chain ends on
+    such a flop: the scan session's stitching or the bench's expectation for
+    ``scan_out`` has to change, and neither has been changed yet.
 
 What limits it
 --------------

@@ -104,8 +104,10 @@ Open:
   meets only with later capture clocks. Row 36 passed `equiv`, `crossings`
   (the mends' crossing entries) and `frozen`. Of the gate-level checks,
   `scan-flush`, `iso-sim`, `power-cycle` and `split-sim` passed on it.
-  `four-state` at gate level failed: `scan_out[1]` is unknown after the
-  resets, and the cause is not yet found. The target check passed 14 of 15
+  `four-state` at gate level failed: `scan_out[1]` stays unknown until the
+  first `clk` edge after the resets assert from power-up. Chain 1 now ends on
+  a table-engine flop, which the mend of defect 6 resets on that edge
+  through `core_run`. The target check passed 14 of 15
   (`placed_timing` failed). DRC, LVS and the other sign-off checks were not
   run on it. A
   new run of the patched RTL is the remaining way. `make signoff` has not been
