@@ -121,6 +121,7 @@ netlist without rebuilding it:
 * **Miss:** ``four-state`` at gate level (``GATE_LEVEL=1``) failed with 3
   errors: ``scan_out[1]`` is unknown at 29, 31 and 33 ns. The bench asserts
   both resets at about 28 ns, from an unknown power-up state.
+
   * In this build, chain 1 ends at ``u_init.read_addr[29]``. Defect 6's mend
     resets that flop through ``engine_rst_n``, which in functional mode is
     ``u_init.core_run``: a flop without reset that samples the core reset on
