@@ -8,10 +8,16 @@ BLOCK := incana_ec
 # a flow variant takes the block's scripts from flow/BLOCK/variants/VARIANT where it has its own, and
 # builds in a folder of its own. The fourth ECO round's chain (runs/15), the variant eco4, was removed
 # once the closing stage's build beat it in every class (runs/17, review finding DR-25); git keeps it
+# Release 1.2 is the variant eco: a run of release 1.1's RTL with release 1.2's patches, whose copy
+# eco/design.json names (mk/eco.mk), signed off by its own configuration. A variant's closing edits
+# (close.tcl) are read only by its closing stage, and its scan rules (scan_rules.tcl) by placement
 VARIANT :=
-VARIANT_FILES := $(if $(VARIANT),$(wildcard flow/$(BLOCK)/variants/$(VARIANT)/*))
+VARIANT_DIR := flow/$(BLOCK)/variants/$(VARIANT)
+VARIANT_CLOSE := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/close.tcl))
+VARIANT_FILES := $(filter-out $(VARIANT_CLOSE),$(if $(VARIANT),$(wildcard $(VARIANT_DIR)/*)))
 BUILD := build/$(BLOCK)$(if $(VARIANT),_$(VARIANT))
-CONFIG := signoff/$(BLOCK).toml
+DESIGN := $(if $(filter eco,$(VARIANT)),eco/design.json,design.json)
+CONFIG := signoff/$(BLOCK)$(if $(filter eco,$(VARIANT)),_eco).toml
 # thread counts are pinned, since a stage repeats exactly only at the same count; the stages from the
 # clock tree on, which CI does not run, take eight. Their setting is private, so that a stage that they
 # need rebuilt (placement, say) keeps its own count
@@ -26,7 +32,9 @@ FLOW = FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_VARI
 SLOW_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # sources
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+# the patched copy is written before its synthesis is stamped
+RTL_SOURCE := $(if $(filter eco,$(VARIANT)),build/$(BLOCK)_eco/src/applied)
 # what every physical stage reads, and what only the stages from the clock tree on read, so that a change
 # to the clock tree or routing scripts does not redo placement
 FLOW_FILES := $(wildcard flow/lib/flow.tcl flow/lib/design.tcl flow/lib/report.tcl flow/lib/scan.tcl \
@@ -38,8 +46,8 @@ ROUTED_LIBS := flow/lib/extraction.tcl
 # the post-route stage's library and the block's own ECO edits are read only by that stage, and the
 # closing stage's library and named edits only by the closing stage (mk/close.mk)
 POST_ROUTE_LIBS := flow/lib/post_route.tcl flow/$(BLOCK)/eco.tcl
-CLOSE_LIBS := flow/lib/close.tcl flow/$(BLOCK)/close.tcl
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS),$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES))
+CLOSE_LIBS := flow/lib/close.tcl $(or $(VARIANT_CLOSE),flow/$(BLOCK)/close.tcl)
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES))
 ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
@@ -48,7 +56,7 @@ OPENROAD_VERSION := $(shell openroad -version)
 all: place
 
 # synthesis
-$(BUILD)/1_synth.stamp: FORCE
+$(BUILD)/1_synth.stamp: $(RTL_SOURCE) FORCE
 	@$(STAMP) $@ $(RTL) flow/synth.tcl flow/synth.abc flow/$(BLOCK)/setup.tcl --text "$(YOSYS_VERSION)" --text "$(RTL)"
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
@@ -107,7 +115,7 @@ views: release-views
 
 # checks
 early: $(BUILD)/3_place.odb
-	signoff run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(BLOCK).early
+	signoff run $(CONFIG) -j $(THREADS) --early $< --out build/signoff/$(notdir $(BUILD)).early
 
 TARGET_DB := $(BUILD)/3_place.odb
 check-targets: $(TARGET_DB)
@@ -151,7 +159,7 @@ include mk/eco.mk
 # release 1.1 and release 1.2's ECO, whose database starts from release 1.1's. The two sign-off runs go
 # side by side, each in its own folder, and each runs the gate-level checks of its own netlist after it
 SIGNOFF_JOBS := 7
-signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/final.gds
+signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory eco-check-targets
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(BLOCK) & release=$$!; \

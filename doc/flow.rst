@@ -1174,63 +1174,49 @@ no copy of them.
    * - ``final.gds``
      - the layout stream
 
-Release 1.2 ECO
----------------
+Release 1.2
+~~~~~~~~~~~
 
-Release 1.2 is made on release 1.1's final database, so that release 1.1's
-stages and their inputs stay as they are (``mk/eco.mk``, build folder
-``build/incana_ec_eco``). ``make eco-src`` copies the RTL, testbench, model,
-cases and constraints, applies ``eco/rtl.patch`` and ``eco/bench.patch``, and
-writes the copy's cases again with its patched generator. The patched RTL is
-synthesized with ``flow/synth.tcl``, and ``scripts/eco_cones.py`` compares
-that netlist with release 1.1's synthesis endpoint by endpoint. An endpoint
-whose cone differs in structure is proved equal by truth tables or by an ABC
-equivalence sweep where it can be, and the rest are the changed registers,
-reset pins and clamps. Only the units that the patch changes take new cones
-(``ECO_UNITS``: the packers, the context selectors, the register file, the
-initialization engine, the clamps, and ``bin_valid`` alone in each
-binarizer); elsewhere a difference comes from synthesis choices in states
-that no input reaches, and the released logic is kept. The script writes the
-cones as a Tcl patch, with every net that was proved equal to a released net
-reused. A new register that has no clock gate takes the clock of a released
-register of its clock and domain.
-
-The sessions of ``flow/stages/eco.tcl`` (procedures in ``flow/eco/eco.tcl``)
-each write a database:
+Release 1.2 is a run of the patched RTL through the whole flow, the variant
+``eco`` (``make eco``, build folder ``build/incana_ec_eco``). Release 1.1's
+stages, their inputs and its build folder stay as they are, so ``make`` still
+rebuilds release 1.1. ``make eco-src`` copies the RTL, testbench, model, cases
+and constraints, applies ``eco/rtl.patch`` and ``eco/bench.patch``, and writes
+the copy's cases again with its patched generator; ``eco/design.json`` names
+the patched files, and the variant's synthesis reads them. Every stage from
+synthesis to the final one is release 1.1's, with two files of the variant's
+own in ``flow/incana_ec/variants/eco``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Session
-     - Work
-   * - ``5_eco_cones``
-     - the cones copied, the released gates that nothing reads any longer
-       swept, a clock leaf buffer of their own for each seven new flops below
-       their entries' clock gate (the kit's fanout limit of 8 leaves no room
-       on the released leaves), and every new cell placed in free sites on
-       its own side of the region's edge; no released cell moves and the
-       legalizer does not run
-   * - ``5_eco_scan``
-     - the new flops stitched into the chains of their domain, lane 0's over
-       the three always-on chains and lanes 1 and 2's over the five switched
-       ones, each group between two consecutive flops of its own clock; the
-       new ``clk_ahb`` synchronizer goes between two ``clk_ahb`` flops, first
-       stage ahead of second
-   * - ``5_eco_routed``
-     - the nets that lost their wires routed again
-   * - ``5_eco_repaired_1``, ``_2``
-     - on the extraction of the database before, slew and capacitance on
-       every net (the router moves untouched neighbours too), slow drivers on
-       the failing paths through the touched nets, and hold where it misses
-       on a touched endpoint; no setup repair, which crashed in the closing
-       stage
-   * - ``5_eco_antennas_1``, ``_2``
-     - diodes or buffers for every net over the antenna rule
-   * - ``6_final``
-     - release 1.1's final stage: fill, DEF, netlist, extraction and GDS
+   * - File
+     - Read by
+     - What it holds
+   * - ``scan_rules.tcl``
+     - placement, before the chains are stitched
+     - the test of whether a flop may end a chain: its reset must assert
+       with ``rst_n`` or ``hresetn`` alone, so no chain ends on a flop reset
+       through ``u_init.core_run``, which clears the table engine's control
+       flops only at a ``clk`` edge
+   * - ``close.tcl``
+     - the closing stage's edits session
+     - the named edits of this chain, each beside the report line of this
+       chain that calls for it
 
-``make eco-check-targets`` runs the target check on the ECO's final database,
-and ``make eco-gate`` the gate-level checks on its netlist.
+A change to either file redoes only the stages that read it. ``make
+eco-check-targets`` runs the target check on the variant's final database
+against its own floorplan, and ``make eco-gate`` the gate-level checks on its
+netlist. ``signoff/incana_ec_eco.toml`` signs it off; its ``[frozen]`` table
+holds the ports, pin shapes, pin order and outline to release 1.1's.
+
+Release 1.2 was first attempted as an ECO on release 1.1's final database
+(rows 34 to 36 of the runs table): the patched synthesis's changed cones
+copied into that database, then scan, routing, repairs and antennas. Its
+rules are ``eco/layout.mk``, which no target includes, with
+``scripts/eco_cones.py``, ``flow/stages/eco.tcl``, ``flow/eco/eco.tcl``,
+``flow/stages/eco_timing.tcl`` and ``scripts/eco_report.py``. They run at
+commit 43528c0.
 
 Hand-off views
 ~~~~~~~~~~~~~~

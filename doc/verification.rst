@@ -927,8 +927,8 @@ build folder (``build/incana_ec``), from which ``GATE_NETLIST`` and
 (``design.json``). The benches are read from ``GATE_BENCH`` (``tests/gate``)
 and the cases from ``GATE_CASES`` (``tests/cases``). ``make eco-gate`` runs
 ``scan-flush``, ``iso-sim``, ``four-state``, ``power-cycle``, ``split-sim`` and
-``four-state GATE_LEVEL=1`` on release 1.2's ECO build with the values below,
-and ``split-sim`` again on the ECO's synthesized netlist.
+``four-state GATE_LEVEL=1`` on release 1.2's build with the values below,
+and ``split-sim`` again on its synthesized netlist.
 Its RTL run reads the patched copy of the RTL that ``make eco-src`` writes.
 
 .. list-table::
@@ -943,8 +943,8 @@ Its RTL run reads the patched copy of the RTL that ``make eco-src`` writes.
    * - ``GATE_DESIGN``
      - ``eco/design.json``
    * - ``SCAN_REPORT``
-     - ``build/incana_ec_eco/reports/eco_scan_chains.rpt``, the chain
-       report of the ECO's scan session
+     - ``build/incana_ec_eco/reports/scan_chains.rpt``, the chain report of
+       its placement
    * - ``SLICE_NUMBERS``
      - 1
    * - ``GATE_CASES``

@@ -4,7 +4,7 @@ source flow/lib/backend.tcl
 source flow/lib/extraction.tcl
 source flow/lib/post_route.tcl
 source flow/lib/close.tcl
-source flow/$block/close.tcl
+source [block_script close.tcl]
 set_stage_threads
 
 # closing stage, on the last post-route round's database, in sessions (FLOW_STEP):

@@ -14,7 +14,11 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 write_db $build/${stage_name}_global.odb
 
 # scan chains are stitched in placement order; latches and buffers that the stitch adds inside the
-# region carry its name prefix and join its group
+# region carry its name prefix and join its group. A variant's own scan rules replace the library's
+set scan_rules [block_script scan_rules.tcl]
+if {[file exists $scan_rules]} {
+  source $scan_rules
+}
 stitch_scan_chains
 join_switched_group
 write_db $build/${stage_name}_stitched.odb

@@ -152,9 +152,9 @@ endif
 	@$(call gate_time,four_state)
 	@grep -q '^FOUR-STATE PASS' $(GATE_BUILD)/four_state/reset.log || { echo "$@: FAIL"; exit 1; }
 
-# release 1.2's ECO build, with its own netlist, chain report and patched RTL (make eco-src writes the RTL)
+# release 1.2's build, with its own netlist, chain report and patched RTL (make eco-src writes the RTL)
 GATE_ECO := GATE_FLOW_BUILD=build/incana_ec_eco GATE_BUILD=build/gate_eco GATE_DESIGN=eco/design.json \
-  SCAN_REPORT=build/incana_ec_eco/reports/eco_scan_chains.rpt SLICE_NUMBERS=1 \
+  SLICE_NUMBERS=1 \
   GATE_CASES=build/incana_ec_eco/src/tests/cases
 .PHONY: eco-gate
 eco-gate:

@@ -22,32 +22,25 @@ release 1.0, which no clean checkout rebuilt. The
 [release notes](doc/release_notes.rst) cover both releases and the work
 before them.
 
-**Release 1.2 is in progress and not signed off.** It is an ECO on release
-1.1's final database that adds a slice number to `SLICE_BYTESn[30:24]` and
-reads an empty queue as zero (DR-27 to DR-31), and mends six defects of that
-patched design: words before a lane's next `SLICE` word are dropped, a slice
-keeps the `EPB` it started with, `mb_type` bin 0 of EI slices takes a term
-from a `base_mode_flag` = 1 neighbour, a `TABLE` write taken before `hresetn`
-is kept, the crossing synchronizers have no reset, and the table engine's
-control flops are reset through `core_run` (commit d8e7af2). The RTL and
-testbench changes are patches in `eco/`, `make eco` builds the ECO's
-database, and `signoff/incana_ec_eco.toml` is its own sign-off configuration.
-The patched RTL passes the bench (ten runs), coverage and mutants, and the
-gate-level `split-sim` fails on the netlist of the patch before the mends and
-passes after them. The layout has now missed in three attempts (rows 34 to
-36). The third, [runs/21](runs/21_defect_mends_eco.rst), is one `make eco`
-from the cones session with the flow of commit 43528c0, and no stamp was
-written by hand. The ECO script that ran differed from the committed one in
-its text only; both write the same patch file. Its final database (row 36) misses setup by 2.622 ns on lane
-1's binarizer into its context selector. The `mb_type` mend changes the
-selector's whole adder, and the ECO copies that adder from the patched
-synthesis, 19 gates deep. An attempt to patch the released cone at "twin"
-nets instead could not be proved, because the patched synthesis restructures
-that cone. The best figure with the mends is row 35's -2.156 ns
-([runs/20](runs/20_defect_mends_eco.rst)). Row 36 also misses iso setup
-(-1.453 ns), recovery (-0.097 ns) and one capacitance limit. `crossings`,
-`frozen` and `equiv` pass on it. Each miss stands in `signoff/pending`. The
-next step is a new run of the patched RTL.
+**Release 1.2 is in progress and not signed off.** It adds a slice number to
+`SLICE_BYTESn[30:24]`, reads an empty queue as zero (DR-27 to DR-31), and
+mends six defects of that patched design: words before a lane's next `SLICE`
+word are dropped, a slice keeps the `EPB` it started with, `mb_type` bin 0 of
+EI slices takes a term from a `base_mode_flag` = 1 neighbour, a `TABLE` write
+taken before `hresetn` is kept, the crossing synchronizers have no reset, and
+the table engine's control flops are reset through `core_run` (commit
+d8e7af2). The RTL and testbench changes are patches in `eco/`, and the
+patched RTL passes the bench (ten runs), coverage and mutants. The gate-level
+`split-sim` fails on the netlist of the patch before the mends and passes
+after them. Three layouts as an ECO on release 1.1's final database missed
+(rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst) to
+[runs/21](runs/21_defect_mends_eco.rst)); the best setup figure with the mends
+was -2.156 ns (row 35). Release 1.2's layout is now a run of the patched RTL
+through the whole flow (`make eco`, the variant `eco`,
+[flow chapter](doc/flow.rst), "Release 1.2"), signed off by
+`signoff/incana_ec_eco.toml`. That run has not reached sign-off yet. The
+ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run at
+commit 43528c0.
 `bash .ci/run` passed on a clean clone of 43528c0 (7 passed, 0 failed). The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
@@ -95,23 +88,16 @@ Closed:
 Open:
 
 - DR-27 (empty slice-count reads), DR-28 to DR-31 (a slice number in each
-  count, which answers DR-20) and the six mends: release 1.2's ECO. Its
-  patched RTL and testbench pass the bench, coverage and mutant checks.
-  Three layout attempts missed (rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst)
-  to [runs/21](runs/21_defect_mends_eco.rst)). The best setup with the mends is
-  -2.156 ns (row 35), and row 36 gave -2.622 ns. What limits it: the copied
-  context-selector adder of lane 1 (19 gates, 7 ns) on a path that release 1.1
-  meets only with later capture clocks. Row 36 passed `equiv`, `crossings`
-  (the mends' crossing entries) and `frozen`. Of the gate-level checks,
-  `scan-flush`, `iso-sim`, `power-cycle` and `split-sim` passed on it.
-  `four-state` at gate level failed: `scan_out[1]` stays unknown until the
-  first `clk` edge after the resets assert from power-up. Chain 1 now ends on
-  a table-engine flop, which the mend of defect 6 resets on that edge
-  through `core_run`. The target check passed 14 of 15
-  (`placed_timing` failed). DRC, LVS and the other sign-off checks were not
-  run on it. A
-  new run of the patched RTL is the remaining way. `make signoff` has not been
-  run with the ECO.
+  count, which answers DR-20) and the six mends: release 1.2. Its patched
+  RTL and testbench pass the bench, coverage and mutant checks. Three layouts
+  as an ECO missed (rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst) to
+  [runs/21](runs/21_defect_mends_eco.rst)): the best setup with the mends was
+  -2.156 ns (row 35), limited by lane 1's context-selector adder copied from
+  the patched synthesis (19 gates, 7 ns). Row 36's `four-state` at gate level
+  failed because chain 1 ended on a table-engine flop that defect 6's mend
+  resets only at a `clk` edge; release 1.2's run stitches no chain end on such
+  a flop. The run of the patched RTL (`make eco`) is in progress, and
+  `make signoff` has not been run with it.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
@@ -177,8 +163,8 @@ KLayout, Python 3.11 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` | one stage each, redone only when an input's content changes |
 | `make post-route`, `make close`, `make final` | the post-route rounds, the closing stage, and fill, extraction and GDS |
 | `make views` | the hand-off views of the final database with their manifest |
-| `make eco` | release 1.2's ECO on release 1.1's final database: the patched copy (`make eco-src`), its synthesis, the copied cones, scan, routes, repairs, antennas and the final stage, in `build/incana_ec_eco` |
-| `make eco-gate`, `make eco-check-targets` | the gate-level checks and the target check on the ECO's final database |
+| `make eco` | release 1.2: the patched copy (`make eco-src`) through every stage to GDS as the variant `eco`, in `build/incana_ec_eco`; `make eco-synth`, `eco-place` and `eco-route` stop earlier |
+| `make eco-gate`, `make eco-check-targets` | the gate-level checks and the target check on release 1.2's final database |
 | `make signoff` | both releases to GDS, their target checks, the two `signoff run`s side by side, and the gate-level checks of each |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
 
