@@ -10,11 +10,13 @@ BLOCK := incana_ec
 # once the closing stage's build beat it in every class (runs/17, review finding DR-25); git keeps it
 # Release 1.2 is the variant eco: a run of release 1.1's RTL with release 1.2's patches, whose copy
 # eco/design.json names (mk/eco.mk), signed off by its own configuration. A variant's closing edits
-# (close.tcl) are read only by its closing stage, and its scan rules (scan_rules.tcl) by placement
+# (close.tcl) are read only by its closing stage, its clock script (clock.tcl) by the stages from the clock
+# tree on, and its floorplan and scan rules (floorplan.tcl, scan_rules.tcl) by every stage
 VARIANT :=
 VARIANT_DIR := flow/$(BLOCK)/variants/$(VARIANT)
 VARIANT_CLOSE := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/close.tcl))
-VARIANT_FILES := $(filter-out $(VARIANT_CLOSE),$(if $(VARIANT),$(wildcard $(VARIANT_DIR)/*)))
+VARIANT_CLOCK := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/clock.tcl))
+VARIANT_FILES := $(filter-out $(VARIANT_CLOSE) $(VARIANT_CLOCK),$(if $(VARIANT),$(wildcard $(VARIANT_DIR)/*)))
 BUILD := build/$(BLOCK)$(if $(VARIANT),_$(VARIANT))
 DESIGN := $(if $(filter eco,$(VARIANT)),eco/design.json,design.json)
 CONFIG := signoff/$(BLOCK)$(if $(filter eco,$(VARIANT)),_eco).toml
@@ -47,7 +49,7 @@ ROUTED_LIBS := flow/lib/extraction.tcl
 # closing stage's library and named edits only by the closing stage (mk/close.mk)
 POST_ROUTE_LIBS := flow/lib/post_route.tcl flow/$(BLOCK)/eco.tcl
 CLOSE_LIBS := flow/lib/close.tcl $(or $(VARIANT_CLOSE),flow/$(BLOCK)/close.tcl)
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES))
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES) $(VARIANT_CLOCK))
 ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
