@@ -121,7 +121,7 @@ early: $(BUILD)/3_place.odb
 
 TARGET_DB := $(BUILD)/3_place.odb
 check-targets: $(TARGET_DB)
-	FLOW_DB=$< FLOW_BUILD=$(BUILD) $(OPENROAD) -python scripts/check_targets.py
+	FLOW_DB=$< FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) $(OPENROAD) -python scripts/check_targets.py
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants

@@ -1179,12 +1179,16 @@ Release 1.2
 
 Release 1.2 is a run of the patched RTL through the whole flow, the variant
 ``eco`` (``make eco``, build folder ``build/incana_ec_eco``). Release 1.1's
-stages, their inputs and its build folder stay as they are, so ``make`` still
-rebuilds release 1.1. ``make eco-src`` copies the RTL, testbench, model, cases
+stages read the same files as before, so ``make`` still rebuilds release 1.1:
+the placement and closing stage scripts now look for a variant's own files
+and find none, and release 1.1's placement and closing edits session, run
+again with them, gave byte-identical databases. In a build folder made
+before that change, ``make`` runs those two stages of release 1.1 once more,
+since their stamps hash the stage scripts. ``make eco-src`` copies the RTL, testbench, model, cases
 and constraints, applies ``eco/rtl.patch`` and ``eco/bench.patch``, and writes
 the copy's cases again with its patched generator; ``eco/design.json`` names
 the patched files, and the variant's synthesis reads them. Every stage from
-synthesis to the final one is release 1.1's, with two files of the variant's
+synthesis to the final one is release 1.1's, with four files of the variant's
 own in ``flow/incana_ec/variants/eco``:
 
 .. list-table::
@@ -1199,12 +1203,23 @@ own in ``flow/incana_ec/variants/eco``:
        with ``rst_n`` or ``hresetn`` alone, so no chain ends on a flop reset
        through ``u_init.core_run``, which clears the table engine's control
        flops only at a ``clk`` edge
+   * - ``floorplan.tcl``
+     - the floorplan stage, in place of release 1.1's, which it sources
+     - a soft blockage of 60% maximum density over the west 240 um of lane
+       1's channel between its context and neighbour SRAMs, which the
+       global placer charges to the region and the detailed placer ignores
+   * - ``clock.tcl``
+     - the clock tree stage, in place of release 1.1's, which it sources
+     - rebuffer chains of three or more removed before the tree is built and
+       after the stage's setup repair
    * - ``close.tcl``
      - the closing stage's edits session
      - the named edits of this chain, each beside the report line of this
        chain that calls for it
 
-A change to either file redoes only the stages that read it. ``make
+The Makefile hands each file only to the stages that read it: a change to
+``close.tcl`` redoes the closing stage on, one to ``clock.tcl`` the clock
+tree stage on, and one to the other two every stage from the floorplan. ``make
 eco-check-targets`` runs the target check on the variant's final database
 against its own floorplan, and ``make eco-gate`` the gate-level checks on its
 netlist. ``signoff/incana_ec_eco.toml`` signs it off; its ``[frozen]`` table

@@ -4,10 +4,10 @@ Release notes
 Release 1.2 (in progress)
 -------------------------
 
-Release 1.2 is a functional ECO on release 1.1's final database. Bits 30:24
-of ``SLICE_BYTESn`` hold the slice's number, and an empty queue reads as zero
-in all 32 bits (:doc:`interface`, "Counters and slice byte counts"; review
-findings DR-27 to DR-31). The same patch mends six defects of that design:
+Release 1.2 changes release 1.1's function. Bits 30:24 of ``SLICE_BYTESn``
+hold the slice's number, and an empty queue reads as zero in all 32 bits
+(:doc:`interface`, "Counters and slice byte counts"; review findings DR-27 to
+DR-31). The same patch mends six defects of that design:
 
 * a lane drops every word before its next ``SLICE`` word (after its enable
   bit is set again, after ``rst_n``, after lanes 1 and 2 are powered up);
@@ -21,44 +21,41 @@ findings DR-27 to DR-31). The same patch mends six defects of that design:
   the core domain through ``hresetn``;
 * the initialization engine's control flops and ``table_req`` are reset
   through ``core_run``, so nothing that feeds a table pin flop changes between
-  clock edges. Release 1.1's RTL, testbench, design file and flow
-stay as they are, so ``make`` still rebuilds it. The ECO's RTL and testbench
-changes are ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src``
-applies to a copy under ``build/incana_ec_eco/src``. ``eco/design.json``
-names the patched copy, and ``signoff/incana_ec_eco.toml`` signs it off with
-the locked limits, a ``[frozen]`` table on release 1.1's final database and
-goals on the cells added, removed and moved.
+  clock edges.
 
-It is not released. The first build of ``make eco`` (row 34,
-:doc:`../runs/19_slice_number_eco`), before the mends, passed DRC, LVS,
-equivalence, the testbench, coverage, mutants, ``[frozen]`` (no released cell
-moved) and the gate-level checks, and missed setup by 1.144 ns on lane 2's new
-read path and two electrical limits on rerouted nets. The second attempt, with
-the mends (:doc:`../runs/20_defect_mends_eco`), missed setup by 2.156 ns on lane 1's
-binarizer into its context selector, since the ``mb_type`` mend makes the ECO
-copy that path's adder whole, and two electrical checks (row 35). The third
-attempt (:doc:`../runs/21_defect_mends_eco`, row 36) tried to patch the
-released context selectors at nets that the patch changes only in rare states
-instead. No such substitution could be proved, so the copy stayed. Setup
-missed by 2.622 ns, and recovery and one capacitance limit also missed;
-``equiv``, ``crossings`` and ``frozen`` passed. Release 1.2's layout has thus
-missed in three attempts. The best figure with the mends is -2.156 ns, and
-a new run of the patched RTL is the remaining way. A driver of
-release 1.1 must keep reading only bit 31 of an empty ``SLICE_BYTESn``.
+Release 1.1's RTL, testbench, design file and flow stay as they are, so
+``make`` still rebuilds it. Release 1.2's RTL and testbench changes are
+``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src`` applies to a
+copy under ``build/incana_ec_eco/src``; ``eco/design.json`` names the patched
+copy. Its layout is a run of that copy through every stage, the flow variant
+``eco`` (``make eco``, :doc:`flow`, "Release 1.2"), and
+``signoff/incana_ec_eco.toml`` signs it off with the locked limits and a
+``[frozen]`` table that holds the ports, pin shapes, pin order and outline to
+release 1.1's.
 
-Wall time on this host, 15 cores. Release 1.1 rebuilt from empty folders in
-this checkout by ``make final``: synthesis and floorplan 1.7 min, placement
-8.4, clock tree 6.2, global route 30.2, detailed route 28.1, post-route
-rounds 27.3, closing stage 17.7, final stage and GDS 3.5, in all 2 h 03 min;
-its final DEF and netlist have release 1.1's MD5 sums. Its whole sign-off
-run took 26 min at ``-j 6``. The ECO's sessions took about 40 min
-(:doc:`../runs/19_slice_number_eco`) and its whole sign-off run 32 min at
-``-j 6``. A clean-checkout ``make signoff`` of both releases has not been
-run. On the slower host of 15 cores where a clean checkout of release 1.1
-took 5 h 15 min (3 h 55 min to its GDS), twice this host's ECO time and
-sign-off runs side by side would take the whole past six hours, so the
-ECO's route session (13 min here) and the sign-off runs are the stages to
-shorten.
+It is not released. Three layouts as an ECO on release 1.1's final database
+came first. The first (row 34, :doc:`../runs/19_slice_number_eco`), before
+the mends, missed setup by 1.144 ns; the second and third, with the mends
+(rows 35 and 36, :doc:`../runs/20_defect_mends_eco` and
+:doc:`../runs/21_defect_mends_eco`), missed by 2.156 and 2.622 ns, because the
+``mb_type`` mend makes the ECO copy lane 1's context-selector adder whole. The
+first run of the patched RTL (row 38, :doc:`../runs/22_release_1_2_run`),
+whose closing stage has no named edits yet, misses setup by 1.623 ns, the
+best figure with the mends so far, and the clock pin slew limit at 16 pins;
+everything else that sign-off checks on it passes, and so do its gate-level
+checks. A driver of release 1.1 must keep reading only bit 31 of an empty
+``SLICE_BYTESn``.
+
+Wall time on this host, 15 cores, for release 1.2's run (row 38) from its
+placement, from its logs' times: clock tree about 19 min, global route 30,
+detailed route 31, post-route rounds 34, closing stage 10, final stage and
+GDS 1.5.
+Release 1.1 rebuilt from empty folders by ``make final`` took 2 h 03 min
+(synthesis and floorplan 1.7 min, placement 8.4, clock tree 6.2, global
+route 30.2, detailed route 28.1, post-route rounds 27.3, closing stage 17.7,
+final stage and GDS 3.5), with release 1.1's MD5 sums on its final DEF and
+netlist. A clean-checkout ``make signoff`` of both releases has not been
+run.
 
 Release 1.1
 -----------

@@ -1349,6 +1349,16 @@ netlist reading and compilation, on one thread.
        cycle forces 311 outputs, and lane 0 is numbered 1 to 5 through it
        while lanes 1 and 2 restart at 1.
      - 68 s, 72 s, 2 s, 98 s and 13 s
+   * - ``6_final`` of release 1.2's run, row 38 (``runs/22``)
+     - ``eco-gate``
+     - Pass, all seven: ``scan-flush`` through chains of 1,029, 1,028,
+       1,028, 942, 942, 941, 942 and 941 flip-flops (2,058 shift cycles),
+       ``iso-sim``, ``four-state`` on the patched RTL and at gate level,
+       ``power-cycle`` (311 outputs forced, lanes 1 and 2 restart at 1), and
+       ``split-sim`` on the final netlist and on the patched synthesis. No
+       chain ends on a flop reset through ``core_run``, so the gate-level
+       ``four-state`` miss of row 36 is gone.
+     - 60 s, 69 s, 2 s, 97 s, 25 s, 11 s and 22 s
    * - eight shift registers of 1,027, 1,026, 1,025, 939, 938, 939, 938
        and 939 flip-flops in place of the netlist
      - ``scan_tb`` alone

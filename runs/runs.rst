@@ -391,3 +391,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - not run
      - not measured
      - :doc:`21_defect_mends_eco`, ``21_signoff.txt``
+   * - 37 release 1.2 run of the patched RTL, first build
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow c48e59d
+     - global route; the detailed route stopped: the global-route stage's legalization moved 240 cells over 100 um out of lane 1's crowded channel
+     - -22.685
+     - -413.56
+     - -0.565
+     - 0
+     - \-
+     - not measured
+     - :doc:`22_release_1_2_run`
+   * - 38 release 1.2 run of the patched RTL, second build
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow f06665e, closing stage without named edits
+     - final stage; whole sign-off run of signoff/incana_ec_eco.toml: SIGNOFF FAIL, 27 checks pass; slack open, clocks fail (16 clock pins over 150 ps), electrical and record fail only on the pending row and the recorded figures
+     - -1.623
+     - -38.36
+     - -0.013 (shift removal; hold +0.051)
+     - 0
+     - 0
+     - 1,032,840
+     - :doc:`22_release_1_2_run`, ``22_signoff.txt``

@@ -15,12 +15,19 @@ incana_ec,setup_slack_ns,0.03975
 incana_ec,synth_cells,51380
 incana_ec,timed_endpoints,49373
 incana_ec,wire_length_um,3.94216e+06
-incana_ec-eco,cell_area_um2,1.02639e+06
+incana_ec-eco,bench_bin_rate_pct,99.76
+incana_ec-eco,bench_workload_end_ns,402957
+incana_ec-eco,bench_workload_start_ns,115587
+incana_ec-eco,cell_area_um2,1.03284e+06
 incana_ec-eco,core_area_um2,4.7195e+06
 incana_ec-eco,die_area_um2,4.85333e+06
-incana_ec-eco,hold_slack_ns,0.010057
+incana_ec-eco,excepted_endpoints,854
+incana_ec-eco,exceptions,13
+incana_ec-eco,hold_slack_ns,-0.012676
+incana_ec-eco,max_delays_ns,7.3
 incana_ec-eco,period_ns,7.3
-incana_ec-eco,power_mw,66.7204
-incana_ec-eco,setup_slack_ns,-1.14408
-incana_ec-eco,synth_cells,52054
-incana_ec-eco,wire_length_um,4.12902e+06
+incana_ec-eco,power_mw,66.6242
+incana_ec-eco,setup_slack_ns,-1.62324
+incana_ec-eco,synth_cells,52100
+incana_ec-eco,timed_endpoints,50597
+incana_ec-eco,wire_length_um,4.0393e+06

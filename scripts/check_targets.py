@@ -413,7 +413,8 @@ def main():
     root = pathlib.Path.cwd()
     build = pathlib.Path(os.environ["FLOW_BUILD"])
     database = pathlib.Path(os.environ["FLOW_DB"])
-    block_name = build.name
+    # the block, from the flow's setting; a variant's build folder carries the variant in its name
+    block_name = os.environ.get("FLOW_BLOCK") or build.name
     setup_text = (root / "flow" / block_name / "setup.tcl").read_text()
     setup = {name: setting(setup_text, name) for name in
              ("switched_instance", "clamp_instance", "scan_chains", "lockup_latch", "signal_layers", "supply_layers", "macro_halo", "macro_pin_halo")}

@@ -1,0 +1,234 @@
+Release 1.2 as a run of the patched RTL
+=======================================
+
+Release 1.2's layout, taken from synthesis to GDS as the variant ``eco``
+(``make eco``) after three ECO attempts on release 1.1's final database had
+missed (rows 34 to 36, :doc:`19_slice_number_eco` to
+:doc:`21_defect_mends_eco`). The RTL is release 1.1's (commit e474ab2) with
+``eco/rtl.patch`` and ``eco/bench.patch`` of commit d8e7af2, the patched copy
+that the ECO attempts used. Its synthesis is the same file as theirs: the
+synthesis stamp's inputs are the same, so ``make`` did not run it again. All
+figures are at the slow corner unless a line says otherwise; stage figures
+are the flow's own reports, and sign-off figures are named as such.
+
+What the variant changes
+------------------------
+
+Every stage is release 1.1's. The variant has four files of its own in
+``flow/incana_ec/variants/eco``, and the Makefile gives each only to the
+stages that read it (commits c48e59d and f06665e):
+
+* ``scan_rules.tcl`` (placement). A flop ends a chain only if its reset's
+  fan-in reaches no flop without reset. Row 36's chain 1 ended on
+  ``u_init.read_addr[29]``, which defect 6's mend resets through
+  ``u_init.core_run`` at the first ``clk`` edge after ``rst_n`` falls, and the
+  gate-level ``four-state`` run saw ``scan_out[1]`` unknown until that edge.
+  Placement reports the rule once for ``engine_rst_n`` (``FLW-0370``).
+* ``floorplan.tcl`` (every stage). Release 1.1's floorplan, with a soft
+  blockage of 60% maximum density over the west 240 um of lane 1's channel
+  between its context and neighbour SRAMs, (812.64, 511.19) to
+  (1052.64, 623.70) um. The reason is build 1 below.
+* ``clock.tcl`` (the clock tree stage on). Release 1.1's clock script, with
+  rebuffer chains of three or more removed before the tree is built and
+  after the stage's setup repair. The reason is build 2's placement below.
+* ``close.tcl`` (the closing stage). This chain's named edits.
+
+Release 1.1's stage scripts read the same files as before. Its placement
+was run again with the changed ``flow/stages/place.tcl`` and gave a
+byte-identical ``3_place.odb``. Its closing stage's edits session was run
+again, in a scratch folder, with the changed ``flow/stages/close.tcl`` and
+gave a byte-identical ``5_close_edits.odb``. The later closing sessions read
+only that database and unchanged scripts; they were not run again.
+
+Build 1: stopped at routing
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - placement
+     - -0.567
+     - -0.674
+   * - clock tree
+     - -1.009
+     - +0.030
+   * - global route, first
+     - -4.228
+     - -0.949
+   * - global route, repaired
+     - -22.685
+     - -0.565
+
+The repaired global route's worst path ran from ``u_sw/u_skid1.read_ptr`` to
+clock gate ``u_sw/u_lane1.g47`` through five gates of 3 to 7 ns each, each
+driving 200 to 290 fF of wire. Between the clock tree's database and the
+global-route stage's, 240 cells had moved over 100 um, for example
+``u_sw/u_lane1.g1714`` from (979, 522) to (807, 344) um: the stage's
+legalization found no room for its repair cells at the west end of lane 1's
+channel between its context SRAM (top at y 511 um) and its neighbour SRAM
+(bottom at y 624 um), and sent cells across the context SRAM. A density map
+of the placement in 40 um bins gave 71 to 98% of the row area used there (x
+800 to 960 um, y 520 to 600 um), where release 1.1's placement used 51 to
+89%. The detailed route was stopped.
+
+A trial on the placement showed that the detailed placer treats a placement
+blockage with a maximum density as a hard one (``check_placement`` failed
+with ``DPL-0033`` on the cells under it) and ignores a soft one. The variant's
+blockage is therefore soft; the global placer charges it to the region's
+capacity.
+
+Build 2
+-------
+
+Placement, with the blockage: -1.297 ns, hold -0.678 ns. The channel's bins
+held 33 to 56%. The chains are 1,029 to 941 flops (ratio 1.094), and chain 2
+ends on ``u_regs.u_core.lane_idle_q[2]``. The worst path ran through over 60
+``buf_1`` rebuffers in series that placement's setup repair had strung from
+``u_sw/u_lane2.g4978`` to lane 2's byte counter ``cnt_bytes``, about 6 ns;
+build 1's clock tree stage had strung about 40 ``buf_2`` rebuffers on the
+same packer's ``run_length`` path. Release 1.1's chain removes such chains in
+its closing stage only. The variant's clock script removed 8 chains of 158
+buffers before the tree and 5 chains of 40 buffers after the stage's setup
+repair, and the clock tree stage went on from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Worst setup path
+   * - clock tree
+     - -1.313
+     - +0.009
+     - ``u_sw/u_lane2.u_pack.cnt_bytes[1]`` to ``cnt_bytes[31]``
+   * - global route, first
+     - -4.403
+     - -0.358
+     - ``u_lane0.u_pack.raw_level[2]`` to ``u_regs.u_core.lane_idle_q[0]``, unbuffered wires
+   * - global route, repaired
+     - -1.264
+     - -0.182
+     - lane 2's ``cnt_bytes``, as after the tree
+   * - detailed route
+     - -1.264
+     - -0.182
+     - 0 routing violations
+   * - post-route round 1, extraction
+     - -1.485
+     - -0.076
+     - ``u_init.lane_set[5]`` to ``u_init.pin_write[3]``
+   * - post-route round 1, repaired, routed
+     - -0.135
+     - -0.630
+     - estimates of the changed nets
+   * - post-route round 2, extraction
+     - -2.549
+     - +0.009
+     - lane 2's ``cnt_bytes[1]`` to ``cnt_bytes[11]`` through 40 ``buf_2`` rebuffers in series
+   * - post-route round 2, repaired, routed
+     - -0.374
+     - -0.785
+     - estimates of the changed nets
+   * - closing stage's edits, extraction
+     - -1.623
+     - +0.045
+     - lane 2's ``cnt_bytes[1]`` to ``cnt_bytes[31]``
+   * - final stage
+     - -1.623
+     - +0.045
+     -
+
+Each post-route round's setup repair added about 200 buffers and resized 23
+to 41 cells, and most of the buffers were rebuffers in series on lane 2's
+byte counter. Each round removes such chains before its repair, and the
+repair strings them again. The closing stage's edits session removed 13
+chains of 203 buffers, so lane 2's byte counter reached the closing stage
+without a repair of its own. The closing stage ran with no named edits
+(``close.tcl`` of commit c48e59d), since none had been read off this chain's
+reports. It is row 38.
+
+Sign-off of build 2
+-------------------
+
+``signoff run signoff/incana_ec_eco.toml`` on the final database (excerpt
+``22_signoff.txt``). Layout ``22_routed_layout.png`` (Metal2 to TopMetal2,
+from ``final.gds``, by ``scripts/gds_png.py``).
+
+The verdict: ``SIGNOFF FAIL incana_ec-eco (not signed off): 27 passed;
+failed: clocks, electrical, record; open: slack; not applicable: rebuilt,
+levels, faults``.
+
+* ``slack`` (open under ``signoff/pending``): func setup -1.623 ns at the slow
+  corner, ``u_sw/u_lane2.u_pack.cnt_bytes[1]`` to ``cnt_bytes[31]``, 82 of
+  16,588 endpoints, -38.36 ns in all; iso setup -0.456 ns into
+  ``u_lane0.u_ctxsel.bin_ctx[8]``, 8 endpoints; shift-mode removal -0.013 ns
+  from ``rst_n`` at ``u_core_rst.stage2``, 2 endpoints. Hold is +0.051 ns
+  (func, fast corner).
+* ``clocks``: 16 register clock pins over 150 ps at the typical corner, the
+  worst ``u_init.pin_enable[3]/CLK`` at 207.8 ps. It is now a pending row.
+* ``electrical`` failed only on its pending item: every pin met its slew,
+  capacitance and fanout limits, so row 36's capacitance row is removed.
+* ``record`` compared with row 34's recorded figures (setup -1.144 ns). A
+  run of the checks that give the figures with ``--record``, on the same
+  build, then wrote row 38's figures to ``runs/signoff.csv``.
+* ``equiv``, ``crossings`` (13 of 13), ``frozen`` (ports, pins, pin order and
+  outline against release 1.1), ``structure``, the bench, ``gatesim``,
+  coverage, mutants, ``rtl``, DRC (0 markers), LVS, antennas, routing, the
+  grid, power (66.62 mW) and IR drop (at most 0.338%) pass.
+
+Other figures of the run: 52,100 synthesized instances, 60,642 placed cells,
+1,032,840 um2 of cells, 4.04 m of wire, clock pin slew 207.8 ps, and
+the largest port register skew 0.941 ns.
+
+Gate-level checks and the target check
+--------------------------------------
+
+``make eco-gate`` on the same final netlist (``build/incana_ec_eco/6_final.v``):
+
+* ``scan-flush``: pass, 8 chains, 2,058 shift cycles.
+* ``iso-sim``: pass, 953 bytes of lane 0 bit-exact, 3,158 always-on
+  sequential cells and every output known.
+* ``four-state`` on the patched RTL and at gate level: both pass, every
+  control output known from the reset on. Row 36's gate-level miss is gone:
+  no chain ends on a flop reset through ``core_run``.
+* ``power-cycle``: pass, 311 switched outputs forced while unpowered, all
+  three streams bit-exact, slice numbers restarted at 1 in lanes 1 and 2.
+* ``split-sim`` on the final netlist and on the patched synthesis: each of
+  ``ready_split``, ``request_split`` and ``pin_split`` passes.
+
+``make eco-check-targets`` (``scripts/check_targets.py`` now takes the block's
+name from ``FLOW_BLOCK``, since the variant's build folder carries the
+variant's name): 14 of 15 pass. ``placed_timing`` fails, -1.623 ns on the
+final database against a bound of -0.365 ns. The chains are 1,029, 1,028,
+1,028, 942, 942, 941, 942 and 941 flops (ratio 1.094), and utilization over
+the L is 55.9% of its area placed.
+
+What limits it and what is next
+-------------------------------
+
+The remaining setup misses lie in a few register groups. An estimate on
+the closing stage's edits database with its own extraction (OpenSTA, slow
+corner, func) ranks them: lane 2's ``cnt_bytes`` (-1.35 ns, 7 endpoints),
+lane 2's ``sq_queue`` (-0.88 ns, 47), the context selectors' ``bin_ctx`` in
+lane 1 (-0.87 ns, 8), lane 2 (-0.70 ns, 7) and lane 0 (-0.53 ns, 9),
+``u_regs.u_core.access_read_data`` (-0.51 ns, 27, the crossing's 7.3 ns
+maximum delay), and recovery at lane 0's context selector from its lane
+reset (-0.30 ns). Release 1.1's chain met its ``bin_ctx`` paths with later
+capture clocks, which this chain's named edits do not give yet. Two changes
+follow from these reports:
+
+* the post-route rounds' setup repair must stop stringing rebuffer chains
+  on lane 2's byte counter, for example by repairing without buffering on
+  that counter's nets, so that those paths are repaired before the closing
+  stage;
+* the closing stage's named edits of this chain: later capture clocks for
+  ``bin_ctx`` in all three lanes and for the byte counter's upper bits, with
+  the hold cost at their scan inputs, clock buffers for the 16 clock pins
+  over 150 ps, and a delay cell in front of ``u_core_rst.stage2``'s reset
+  pin for the shift-mode removal miss, as release 1.1 has.
+
+Neither is made in this run.

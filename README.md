@@ -32,16 +32,32 @@ the table engine's control flops are reset through `core_run` (commit
 d8e7af2). The RTL and testbench changes are patches in `eco/`, and the
 patched RTL passes the bench (ten runs), coverage and mutants. The gate-level
 `split-sim` fails on the netlist of the patch before the mends and passes
-after them. Three layouts as an ECO on release 1.1's final database missed
-(rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst) to
-[runs/21](runs/21_defect_mends_eco.rst)); the best setup figure with the mends
-was -2.156 ns (row 35). Release 1.2's layout is now a run of the patched RTL
-through the whole flow (`make eco`, the variant `eco`,
-[flow chapter](doc/flow.rst), "Release 1.2"), signed off by
-`signoff/incana_ec_eco.toml`. That run has not reached sign-off yet. The
+after them.
+
+Three layouts as an ECO on release 1.1's final database missed (rows 34 to
+36, [runs/19](runs/19_slice_number_eco.rst) to
+[runs/21](runs/21_defect_mends_eco.rst); best setup -2.156 ns). Release 1.2's
+layout is now a run of the patched RTL through the whole flow: `make eco`,
+the variant `eco` ([flow chapter](doc/flow.rst), "Release 1.2"), signed off by
+`signoff/incana_ec_eco.toml`. Its first build with a final database is row 38
+([runs/22](runs/22_release_1_2_run.rst)), the flow of commit f06665e with a
+closing stage that has no named edits yet. The whole sign-off run on it gave
+`SIGNOFF FAIL incana_ec-eco (not signed off): 27 passed; failed: clocks,
+electrical, record; open: slack` ([runs/22_signoff.txt](runs/22_signoff.txt)).
+DRC and LVS are clean. Setup misses by 1.623 ns (func, 82 endpoints) and 0.456 ns (iso),
+shift-mode removal by 0.013 ns, and 16 clock pins exceed 150 ps of slew at
+the typical corner; both stand in `signoff/pending`. `electrical` failed only
+on its pending row, which is now removed, and `record` on row 34's recorded
+figures; a run with `--record` on the same build then wrote row 38's
+figures to `runs/signoff.csv`. Everything else that it
+checks passes, `equiv`, `crossings` (13 of 13, with the mends' entries),
+`frozen`, LVS and `gatesim` among them. On the same final database the
+gate-level checks (`make eco-gate`) all pass, `four-state` at gate level
+included, and the target check passes 14 of 15 (`placed_timing` fails). The
 ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run at
 commit 43528c0.
-`bash .ci/run` passed on a clean clone of 43528c0 (7 passed, 0 failed). The
+
+`bash .ci/run` passed on a clean clone of f06665e (7 passed, 0 failed). The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
@@ -89,15 +105,17 @@ Open:
 
 - DR-27 (empty slice-count reads), DR-28 to DR-31 (a slice number in each
   count, which answers DR-20) and the six mends: release 1.2. Its patched
-  RTL and testbench pass the bench, coverage and mutant checks. Three layouts
-  as an ECO missed (rows 34 to 36, [runs/19](runs/19_slice_number_eco.rst) to
-  [runs/21](runs/21_defect_mends_eco.rst)): the best setup with the mends was
-  -2.156 ns (row 35), limited by lane 1's context-selector adder copied from
-  the patched synthesis (19 gates, 7 ns). Row 36's `four-state` at gate level
-  failed because chain 1 ended on a table-engine flop that defect 6's mend
-  resets only at a `clk` edge; release 1.2's run stitches no chain end on such
-  a flop. The run of the patched RTL (`make eco`) is in progress, and
-  `make signoff` has not been run with it.
+  RTL and testbench pass the bench, coverage and mutant checks. Its layout
+  has missed setup four times: three ECO attempts (rows 34 to 36, best
+  -2.156 ns) and the first run of the patched RTL (row 38, -1.623 ns, the
+  best so far), whose closing stage has no named edits yet. What limits it:
+  each post-route round's setup repair strings rebuffer chains on lane 2's
+  32-bit byte counter, which the closing stage then removes, so that path
+  and lane 2's slice queue reach the closing stage unrepaired; the three
+  context selectors' `bin_ctx` paths, which release 1.1 meets with later
+  capture clocks, have no such edit yet
+  ([runs/22](runs/22_release_1_2_run.rst), "What limits it and what is
+  next"). `make signoff` has not been run with it.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
@@ -143,8 +161,8 @@ Open:
 The RTL of commit e474ab2 is frozen, and the outline was derived from the
 frozen netlist's area ([floorplan chapter](doc/floorplan.rst), "Outline").
 A later RTL change needs a reason from a report, a review finding or a
-failing test. Release 1.2 changes the RTL only through its ECO for DR-27 to
-DR-31.
+failing test. Release 1.2 changes the RTL only through its patches in `eco/`:
+DR-27 to DR-31 and the mends of six defects of that patched design.
 
 ## Tools
 
