@@ -40,10 +40,12 @@ the mends, missed setup by 1.144 ns; the second and third, with the mends
 :doc:`../runs/21_defect_mends_eco`), missed by 2.156 and 2.622 ns, because the
 ``mb_type`` mend makes the ECO copy lane 1's context-selector adder whole. The
 first run of the patched RTL (row 38, :doc:`../runs/22_release_1_2_run`),
-whose closing stage has no named edits yet, misses setup by 1.623 ns, the
+whose closing stage has no named edits, misses setup by 1.623 ns, the
 best figure with the mends so far, and the clock pin slew limit at 16 pins;
 everything else that sign-off checks on it passes, and so do its gate-level
-checks. A driver of release 1.1 must keep reading only bit 31 of an empty
+checks. With the closing stage's first named edits (row 39), the clock pins
+pass and setup misses by 1.628 ns at 68 endpoints, on lane 2's byte
+counter. A driver of release 1.1 must keep reading only bit 31 of an empty
 ``SLICE_BYTESn``.
 
 Wall time on this host, 15 cores, for release 1.2's run (row 38) from its

@@ -207,10 +207,46 @@ final database against a bound of -0.365 ns. The chains are 1,029, 1,028,
 1,028, 942, 942, 941, 942 and 941 flops (ratio 1.094), and utilization over
 the L is 55.9% of its area placed.
 
+The closing stage's first named edits (row 39)
+----------------------------------------------
+
+The edits of ``flow/incana_ec/variants/eco/close.tcl`` were read off row 38's
+reports and its closing stage's extraction, each beside the report line that
+calls for it:
+
+* later clocks for ``bin_ctx`` in all three context selectors, whose launch
+  has 4.3 ns or more to spare: a buffer for each leaf group, and two to seven
+  ``buf_2`` delay stages in front of it for the worst bits. A trial of a
+  first set on the edits session alone, in a scratch folder, left bits at
+  -0.29 to -0.04 ns, and the committed set has more stages;
+* a clock buffer for each leaf group of the register clock pins over 185 ps
+  at the slow corner (seven groups, ``u_init.pin_enable[3]`` among them);
+* a delay cell in front of ``u_core_rst.stage1`` and ``stage2``'s reset pins
+  for the shift-mode removal miss, as release 1.1 has.
+
+``make eco`` then ran the closing stage and the final stage again on row 38's
+last post-route round (the repairs session added 2 hold buffers). A sign-off
+run of slack, clocks, electrical, equiv, structure, crossings, frozen,
+routing and antenna on that final database (excerpt
+``22_signoff_edits.txt``; layout ``22_routed_layout_edits.png``):
+
+* ``slack`` open: func setup -1.628 ns, the same path of lane 2's byte
+  counter, 68 endpoints and -31.51 ns in all (row 38: 82 and -38.36 ns); iso
+  setup -0.192 ns into ``u_init.table_data[139]`` from SRAM
+  ``u_init.u_tab2.u_macro``, 3 endpoints (row 38: -0.456 ns, 8). The
+  shift-mode removal miss is gone, and hold is +0.051 ns.
+* ``clocks`` passes every item, worst clock pin slew 136.9 ps at the typical
+  corner, and fails only on its pending row, which is removed.
+* ``electrical``, ``equiv``, ``structure``, ``crossings`` (13 of 13),
+  ``frozen``, ``routing`` and ``antenna`` pass.
+
+The other sign-off checks, the gate-level checks and the target check were
+not run on row 39. Row 39 is the state that ``make eco`` now builds.
+
 What limits it and what is next
 -------------------------------
 
-The remaining setup misses lie in a few register groups. An estimate on
+The setup misses of row 38 lie in a few register groups. An estimate on
 the closing stage's edits database with its own extraction (OpenSTA, slow
 corner, func) ranks them: lane 2's ``cnt_bytes`` (-1.35 ns, 7 endpoints),
 lane 2's ``sq_queue`` (-0.88 ns, 47), the context selectors' ``bin_ctx`` in
@@ -218,7 +254,7 @@ lane 1 (-0.87 ns, 8), lane 2 (-0.70 ns, 7) and lane 0 (-0.53 ns, 9),
 ``u_regs.u_core.access_read_data`` (-0.51 ns, 27, the crossing's 7.3 ns
 maximum delay), and recovery at lane 0's context selector from its lane
 reset (-0.30 ns). Release 1.1's chain met its ``bin_ctx`` paths with later
-capture clocks, which this chain's named edits do not give yet. Two changes
+capture clocks, which row 38's closing stage did not give. Two changes
 follow from these reports:
 
 * the post-route rounds' setup repair must stop stringing rebuffer chains

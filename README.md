@@ -46,18 +46,31 @@ closing stage that has no named edits yet. The whole sign-off run on it gave
 electrical, record; open: slack` ([runs/22_signoff.txt](runs/22_signoff.txt)).
 DRC and LVS are clean. Setup misses by 1.623 ns (func, 82 endpoints) and 0.456 ns (iso),
 shift-mode removal by 0.013 ns, and 16 clock pins exceed 150 ps of slew at
-the typical corner; both stand in `signoff/pending`. `electrical` failed only
+the typical corner; both stood in `signoff/pending`. `electrical` failed only
 on its pending row, which is now removed, and `record` on row 34's recorded
 figures; a run with `--record` on the same build then wrote row 38's
 figures to `runs/signoff.csv`. Everything else that it
 checks passes, `equiv`, `crossings` (13 of 13, with the mends' entries),
 `frozen`, LVS and `gatesim` among them. On the same final database the
 gate-level checks (`make eco-gate`) all pass, `four-state` at gate level
-included, and the target check passes 14 of 15 (`placed_timing` fails). The
-ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run at
-commit 43528c0.
+included, and the target check passes 14 of 15 (`placed_timing` fails).
 
-`bash .ci/run` passed on a clean clone of f06665e (7 passed, 0 failed). The
+Row 39 is row 38's chain with the closing stage's first named edits, read off
+row 38's reports (`flow/incana_ec/variants/eco/close.tcl`); it is what `make
+eco` builds now. A sign-off run of slack, clocks, electrical, equiv,
+structure, crossings, frozen, routing and antenna on it
+([runs/22_signoff_edits.txt](runs/22_signoff_edits.txt)) leaves only `slack`
+open: func setup -1.628 ns on the same path of lane 2's byte counter, with 68
+endpoints (-31.51 ns in all), and iso setup -0.192 ns (3 endpoints). The
+clock pin slew (136.9 ps worst) and the shift-mode removal now pass, so the
+clocks row left `signoff/pending`; `clocks` failed only on that stale row.
+The other checks, the gate-level checks and the target check have not been
+run on row 39. The ECO's rules stay in `eco/layout.mk`, outside the build and
+CI; they run at commit 43528c0.
+
+`bash .ci/run` passed on a clean clone of 02c9ad4 (7 passed, 0 failed); the
+later commits change only the closing edits of release 1.2's variant, which
+CI does not run, and documents. The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
@@ -107,15 +120,15 @@ Open:
   count, which answers DR-20) and the six mends: release 1.2. Its patched
   RTL and testbench pass the bench, coverage and mutant checks. Its layout
   has missed setup four times: three ECO attempts (rows 34 to 36, best
-  -2.156 ns) and the first run of the patched RTL (row 38, -1.623 ns, the
-  best so far), whose closing stage has no named edits yet. What limits it:
+  -2.156 ns) and the run of the patched RTL (row 38 without named closing
+  edits, -1.623 ns, the best so far; row 39 with the first ones, -1.628 ns
+  with fewer endpoints). What limits it:
   each post-route round's setup repair strings rebuffer chains on lane 2's
   32-bit byte counter, which the closing stage then removes, so that path
   and lane 2's slice queue reach the closing stage unrepaired; the three
-  context selectors' `bin_ctx` paths, which release 1.1 meets with later
-  capture clocks, have no such edit yet
-  ([runs/22](runs/22_release_1_2_run.rst), "What limits it and what is
-  next"). `make signoff` has not been run with it.
+  closing stage has no setup repair, and its named edits do not reach a
+  40-gate counter ([runs/22](runs/22_release_1_2_run.rst), "What limits it
+  and what is next"). `make signoff` has not been run with it.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
