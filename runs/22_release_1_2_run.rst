@@ -240,8 +240,13 @@ routing and antenna on that final database (excerpt
 * ``electrical``, ``equiv``, ``structure``, ``crossings`` (13 of 13),
   ``frozen``, ``routing`` and ``antenna`` pass.
 
-The other sign-off checks, the gate-level checks and the target check were
-not run on row 39. Row 39 is the state that ``make eco`` now builds.
+``make eco-gate`` on row 39's final netlist passes all seven runs again
+(``scan-flush`` 2,058 shift cycles, ``iso-sim``, ``four-state`` on the RTL and
+at gate level, ``power-cycle``, and ``split-sim`` on the final netlist and on
+the patched synthesis), and ``make eco-check-targets`` passes 14 of 15
+(``placed_timing`` fails at -1.628 ns). The other sign-off checks (DRC, LVS,
+the bench, power, IR drop among them) were not run on row 39. Row 39 is the
+state that ``make eco`` now builds.
 
 What limits it and what is next
 -------------------------------

@@ -413,7 +413,7 @@ columns stay empty until routing. Each run has its own record in this folder.
      - :doc:`22_release_1_2_run`, ``22_signoff.txt``
    * - 39 release 1.2 run of the patched RTL, second build, closing stage's first named edits
      - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow of row 38 with the named edits of runs/22
-     - final stage; sign-off slack, clocks, electrical, equiv, structure, crossings, frozen, routing and antenna only: slack open, the rest pass (clocks fails only on its stale pending row)
+     - final stage; sign-off slack, clocks, electrical, equiv, structure, crossings, frozen, routing and antenna only: slack open, the rest pass (clocks fails only on its stale pending row); make eco-gate passes, targets 14 of 15
      - -1.628
      - -31.51
      - +0.051

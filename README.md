@@ -64,8 +64,9 @@ open: func setup -1.628 ns on the same path of lane 2's byte counter, with 68
 endpoints (-31.51 ns in all), and iso setup -0.192 ns (3 endpoints). The
 clock pin slew (136.9 ps worst) and the shift-mode removal now pass, so the
 clocks row left `signoff/pending`; `clocks` failed only on that stale row.
-The other checks, the gate-level checks and the target check have not been
-run on row 39. The ECO's rules stay in `eco/layout.mk`, outside the build and
+On row 39 the gate-level checks all pass again and the target check passes
+14 of 15 (`placed_timing`); DRC, LVS and the other sign-off checks have not
+been run on it. The ECO's rules stay in `eco/layout.mk`, outside the build and
 CI; they run at commit 43528c0.
 
 `bash .ci/run` passed on a clean clone of 02c9ad4 (7 passed, 0 failed); the
