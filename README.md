@@ -46,7 +46,7 @@ closing stage that has no named edits yet. The whole sign-off run on it gave
 electrical, record; open: slack` ([runs/22_signoff.txt](runs/22_signoff.txt)).
 DRC and LVS are clean. Setup misses by 1.623 ns (func, 82 endpoints) and 0.456 ns (iso),
 shift-mode removal by 0.013 ns, and 16 clock pins exceed 150 ps of slew at
-the typical corner; both stood in `signoff/pending`. `electrical` failed only
+the typical corner; the setup and slew misses stood in `signoff/pending`. `electrical` failed only
 on its pending row, which is now removed, and `record` on row 34's recorded
 figures; a run with `--record` on the same build then wrote row 38's
 figures to `runs/signoff.csv`. Everything else that it
@@ -69,9 +69,8 @@ On row 39 the gate-level checks all pass again and the target check passes
 been run on it. The ECO's rules stay in `eco/layout.mk`, outside the build and
 CI; they run at commit 43528c0.
 
-`bash .ci/run` passed on a clean clone of 02c9ad4 (7 passed, 0 failed); the
-later commits change only the closing edits of release 1.2's variant, which
-CI does not run, and documents. The
+`bash .ci/run` passed on a clean clone of a5eca0d (7 passed, 0 failed); the
+commits after it change documents only. The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
