@@ -158,8 +158,8 @@ include tests/gate/gate.mk
 include mk/views.mk
 include mk/eco.mk
 
-# release 1.1 and release 1.2's ECO, whose database starts from release 1.1's. The two sign-off runs go
-# side by side, each in its own folder, and each runs the gate-level checks of its own netlist after it
+# release 1.1 and release 1.2's run of the patched RTL. The two sign-off runs go side by side, each in
+# its own folder, and each runs the gate-level checks of its own netlist after it
 SIGNOFF_JOBS := 7
 signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb

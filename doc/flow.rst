@@ -1215,7 +1215,12 @@ own in ``flow/incana_ec/variants/eco``:
    * - ``close.tcl``
      - the closing stage's edits session
      - the named edits of this chain, each beside the report line of this
-       chain that calls for it
+       chain that calls for it: later clocks for registers whose launch has
+       time to spare (delay stages in front of a leaf group's buffer, or at
+       the root of a queue entry's gated tree), clock buffers for slow clock
+       pins, drivers relieved of their far loads, two carry chains moved
+       onto the line between their neighbours, and one hold cell made
+       smaller
 
 The Makefile hands each file only to the stages that read it: a change to
 ``close.tcl`` redoes the closing stage on, one to ``clock.tcl`` the clock
@@ -1224,6 +1229,15 @@ eco-check-targets`` runs the target check on the variant's final database
 against its own floorplan, and ``make eco-gate`` the gate-level checks on its
 netlist. ``signoff/incana_ec_eco.toml`` signs it off; its ``[frozen]`` table
 holds the ports, pin shapes, pin order and outline to release 1.1's.
+
+A later clock in the closing edits has two bounds besides the time that the
+register's launch has to spare. Hold at the register's scan input falls by
+the same delay, and the repairs session mends it where it misses, if its
+buffers find room. In the shift mode every scan flop is a port register,
+so no register's clock may arrive more than 1.2 ns after the mean at the
+slow corner; on this tree that allows about ten ``buf_2`` stages behind a
+leaf. The edits name cells and nets of this chain, so any change before the
+closing stage needs them read again off that chain's own reports.
 
 Release 1.2 was first attempted as an ECO on release 1.1's final database
 (rows 34 to 36 of the runs table): the patched synthesis's changed cones

@@ -33,25 +33,28 @@ copy. Its layout is a run of that copy through every stage, the flow variant
 ``[frozen]`` table that holds the ports, pin shapes, pin order and outline to
 release 1.1's.
 
-It is not released. Three layouts as an ECO on release 1.1's final database
-came first. The first (row 34, :doc:`../runs/19_slice_number_eco`), before
-the mends, missed setup by 1.144 ns; the second and third, with the mends
-(rows 35 and 36, :doc:`../runs/20_defect_mends_eco` and
-:doc:`../runs/21_defect_mends_eco`), missed by 2.156 and 2.622 ns, because the
-``mb_type`` mend makes the ECO copy lane 1's context-selector adder whole. The
-first run of the patched RTL (row 38, :doc:`../runs/22_release_1_2_run`),
-whose closing stage has no named edits, misses setup by 1.623 ns, the
-best figure with the mends so far, and the clock pin slew limit at 16 pins;
-everything else that sign-off checks on it passes, and so do its gate-level
-checks. With the closing stage's first named edits (row 39), the clock pins
-pass and setup misses by 1.628 ns at 68 endpoints, on lane 2's byte
-counter. A driver of release 1.1 must keep reading only bit 31 of an empty
+Three layouts as an ECO on release 1.1's final database came first. The
+first (row 34, :doc:`../runs/19_slice_number_eco`), before the mends, missed
+setup by 1.144 ns; the second and third, with the mends (rows 35 and 36,
+:doc:`../runs/20_defect_mends_eco` and :doc:`../runs/21_defect_mends_eco`),
+missed by 2.156 and 2.622 ns, because the ``mb_type`` mend makes the ECO copy
+lane 1's context-selector adder whole. The run of the patched RTL
+(:doc:`../runs/22_release_1_2_run`) missed by 1.623 ns without named closing
+edits (row 38), on lane 2's byte counter and slice queue. The closing
+stage's named edits of rows 39 to 43 remove the detours of those paths
+through buffers beside the isolation clamps, move two carry chains, and
+give later clocks where the launch has time to spare. Row 43 is signed off
+(SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels, faults, record), and its gate-level checks and target check pass. It is
+not released yet: the patches have not been folded into the RTL, and a
+driver of release 1.1 must keep reading only bit 31 of an empty
 ``SLICE_BYTESn``.
 
 Wall time on this host, 15 cores, for release 1.2's run (row 38) from its
 placement, from its logs' times: clock tree about 19 min, global route 30,
 detailed route 31, post-route rounds 34, closing stage 10, final stage and
-GDS 1.5.
+GDS 1.5. Row 43's closing stage, with its named edits, took 30 min (edits
+session 11, repairs 8), and its whole sign-off run about 45 min at
+``-j 7``.
 Release 1.1 rebuilt from empty folders by ``make final`` took 2 h 03 min
 (synthesis and floorplan 1.7 min, placement 8.4, clock tree 6.2, global
 route 30.2, detailed route 28.1, post-route rounds 27.3, closing stage 17.7,

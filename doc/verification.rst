@@ -1359,6 +1359,13 @@ netlist reading and compilation, on one thread.
        chain ends on a flop reset through ``core_run``, so the gate-level
        ``four-state`` miss of row 36 is gone.
      - 60 s, 69 s, 2 s, 97 s, 25 s, 11 s and 22 s
+   * - ``6_final`` of release 1.2's run, row 43 (``runs/22``)
+     - ``eco-gate``
+     - Pass, all seven, with the same chains (2,058 shift cycles), 311
+       outputs forced in the power cycle and 3,158 always-on sequential
+       cells; the closing stage's edits and hold buffers leave the chains'
+       order as it was.
+     - 74 s, 130 s, 3 s, 180 s, 36 s, 16 s and 31 s, beside a sign-off run
    * - eight shift registers of 1,027, 1,026, 1,025, 939, 938, 939, 938
        and 939 flip-flops in place of the netlist
      - ``scan_tb`` alone

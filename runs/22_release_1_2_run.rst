@@ -248,28 +248,178 @@ the patched synthesis), and ``make eco-check-targets`` passes 14 of 15
 the bench, power, IR drop among them) were not run on row 39. Row 39 is the
 state that ``make eco`` now builds.
 
-What limits it and what is next
--------------------------------
+The closing stage's second named edits (rows 40 to 42)
+------------------------------------------------------
 
-The setup misses of row 38 lie in a few register groups. An estimate on
-the closing stage's edits database with its own extraction (OpenSTA, slow
-corner, func) ranks them: lane 2's ``cnt_bytes`` (-1.35 ns, 7 endpoints),
-lane 2's ``sq_queue`` (-0.88 ns, 47), the context selectors' ``bin_ctx`` in
-lane 1 (-0.87 ns, 8), lane 2 (-0.70 ns, 7) and lane 0 (-0.53 ns, 9),
-``u_regs.u_core.access_read_data`` (-0.51 ns, 27, the crossing's 7.3 ns
-maximum delay), and recovery at lane 0's context selector from its lane
-reset (-0.30 ns). Release 1.1's chain met its ``bin_ctx`` paths with later
-capture clocks, which row 38's closing stage did not give. Two changes
-follow from these reports:
+Row 39's misses were read off its final database with the flow's
+extraction (OpenSTA, slow corner, func). Lane 2's byte counter
+(``cnt_bytes``, a 32-bit ripple carry) and its slice-size subtraction into
+``sq_queue`` lie along the channel at y 700 to 1,000 um, over 800 um, and
+placement's repair had left rebuffers beside the isolation clamps at
+y 1,000 um that lead the critical nets there and back. ``cnt_bytes[1]``'s Q
+crossed 454 um to ``rebuffer17069`` and 504 um back to the carry chain,
+about 0.75 ns of the path. The inverters of ``wr_bcnt[0]`` and ``wr_bcnt[1]``
+(``g9334``, ``g5005``) fed the adder through fan-out nets of 1,000 um, and the
+carry chains of bits 5 and 6 and of bits 10 to 12 sat 150 to 340 um off the
+line between their neighbours. The same path read -1.35 ns on placement
+estimates of the last post-route round with its rebuffer chains removed,
+so the figures below come from extractions.
 
-* the post-route rounds' setup repair must stop stringing rebuffer chains
-  on lane 2's byte counter, for example by repairing without buffering on
-  that counter's nets, so that those paths are repaired before the closing
-  stage;
-* the closing stage's named edits of this chain: later capture clocks for
-  ``bin_ctx`` in all three lanes and for the byte counter's upper bits, with
-  the hold cost at their scan inputs, clock buffers for the 16 clock pins
-  over 150 ps, and a delay cell in front of ``u_core_rst.stage2``'s reset
-  pin for the shift-mode removal miss, as release 1.1 has.
+A first trial, on estimates only, moved the 187 cells of the failing paths
+to the centre of their other pins. It took the counter to -3.45 ns: the
+nearest gaps lay 25 to 30 um from the centres, and the clamps pulled the
+cells away from the chain. It was not used. The edits of
+``flow/incana_ec/variants/eco/close.tcl`` are of four kinds, each beside the
+report line that calls for it:
 
-Neither is made in this run.
+* three drivers (``cnt_bytes[1]``'s Q and the two ``wr_bcnt`` inverters) drive
+  their loads themselves, their buffers removed, and their loads beyond
+  100 um go behind one buffer beside the driver;
+* two carry chains move onto the line between their neighbours, with their
+  rebuffers removed and their side loads behind ``buf_2`` buffers there;
+* later clocks where the launch has time to spare: the counter's bits 22 to
+  31 (3, 8 and 11 ``buf_2`` stages), each queue entry's clock tree at its
+  root (the entries have clock gates of their own), and the worst
+  ``sel_row``, ``table_data``, ``bin_ctx``, ``wr_data``, ``magnitude`` and
+  ``product`` bits;
+* the last of three ``dlygate4sd3_1`` hold cells in front of lane 0's
+  neighbour SRAM pin ``A_DIN[32]`` becomes a ``dlygate4sd1_1``.
+
+A first launch stopped in the edits session (``DPL-0033``) on three cells
+that ``move_cells_to`` had left unplaced when it found no gap; such a cell
+now stays where it was.
+
+.. list-table:: Slow corner, func, flow extraction of each build's final stage (row 41: of its edits session)
+   :header-rows: 1
+
+   * - Endpoints
+     - Row 39
+     - Row 40
+     - Row 41
+     - Row 42
+   * - lane 2 ``cnt_bytes``
+     - -1.628 (9)
+     - +0.322
+     - +0.251
+     - +0.353
+   * - lane 2 ``sq_queue``
+     - -0.893 (42)
+     - -0.575 (39)
+     - +0.627
+     - +0.221
+   * - lane 2 ``sel_row``
+     - -0.489 (21)
+     - -0.017 (1)
+     - +0.006
+     - +0.058
+   * - lane 1 ``sel_row``
+     - -0.279 (8)
+     - -0.002 (1)
+     - +0.030
+     - +0.039
+   * - ``u_init.table_data``
+     - -0.192 (4)
+     - +0.048
+     - +0.047
+     - +0.047
+   * - lane 0 SRAM ``A_DIN``
+     - -0.089 (1)
+     - -0.089 (1)
+     - +0.023
+     - +0.023
+   * - worst of the block
+     - -1.628
+     - -0.575
+     - +0.006
+     - +0.023
+
+* **Row 40** had all the edits above but the later clocks of the queue and
+  of the last ``sel_row``, ``magnitude`` and ``product`` bits and the hold cell, and moved the subtraction's chain of bits 10 to
+  12 (``g3337`` to ``g3326``) as well. That chain found no gap within 60 um,
+  and its side buffers, which carry the queue's critical paths too, left the
+  queue at -0.575 ns. The counter met with 0.32 ns or more to spare.
+* **Row 41** left that chain in place and gave each queue entry eight stages
+  at its root. Setup met on the edits session's extraction (+0.006 ns),
+  but hold at the fast corner missed by up to 0.25 ns on 70 scan inputs and
+  0.09 ns on 64 data inputs of the queue, and the repairs session stopped:
+  its hold buffers found no room (``DPL-0036``).
+* **Row 42** gives the entries four stages and adds later clocks for the
+  ``sel_row``, ``magnitude`` and ``product`` bits that row 41's extraction had
+  within 0.06 ns. The repairs session mended hold at 59 endpoints with 7
+  buffers. The final stage reads setup +0.023 ns and hold +0.047 ns. The
+  signoff run of ``signoff/incana_ec_eco.toml`` with ``--record`` on it
+  (``signoff/pending`` emptied, since a first run had found nothing under its
+  slack row) passed every check that finished but ``clocks``: every scan
+  flop is a port register in the shift mode, and the counter's bits 29 to 31,
+  behind eleven stages, lay 1.2445 ns from the mean clock arrival at the slow
+  corner (at most 1.2 ns). ``slack`` passed all 63 items, and ``lvs``, ``ir``,
+  ``equiv``, ``crossings``, ``frozen``, ``electrical``, ``gatesim``,
+  ``mutants`` and ``power`` passed too. The run was stopped in DRC so that
+  row 43 could start. On the same final database ``make eco-gate`` passed
+  all seven runs and ``make eco-check-targets`` all 15 targets
+  (``placed_timing`` +0.023 ns).
+* **Row 43** gives the counter's bits 29 to 31 nine stages in place of
+  eleven; they met setup by 0.35 to 0.41 ns in row 42. It is what ``make
+  eco`` builds now.
+
+Sign-off of row 43
+------------------
+
+``signoff run signoff/incana_ec_eco.toml --record`` on row 43's final
+database (excerpt ``22_signoff_close.txt``; layout
+``22_routed_layout_close.png``, Metal2 to TopMetal2, from ``final.gds``, by
+``scripts/gds_png.py``) gave ``SIGNOFF PASS incana_ec-eco: 30 passed; not
+applicable: rebuilt, levels, faults, record``. ``record`` does not judge a run
+that writes ``runs/signoff.csv``; the run wrote row 43's figures there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Row 38
+     - Row 43
+   * - setup, slow corner (func and iso)
+     - -1.623 ns
+     - +0.023 ns
+   * - hold, every mode and corner
+     - +0.051 ns (shift removal -0.013 ns)
+     - +0.047 ns
+   * - port register skew, shift mode, slow corner (at most 1.2 ns)
+     - 0.941 ns
+     - 1.065 ns
+   * - clock pin slew, typical corner (at most 150 ps)
+     - 207.8 ps
+     - 137.0 ps
+   * - cell area
+     - 1,032,840 um2
+     - 1,036,416 um2
+   * - placed cells
+     - 60,642
+     - 60,925
+   * - power over the coding window
+     - 66.62 mW
+     - 67.36 mW
+   * - IR drop, worst rail
+     - 0.338%
+     - 0.340%
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+The worst setup path ends at lane 0's neighbour SRAM pin ``A_DIN[32]``;
+lane 2's byte counter meets by 0.10 ns and its slice queue by 0.22 ns
+(flow's extraction). On the same final database ``make eco-gate`` passed all
+seven runs (``scan-flush`` through the same eight chains, 2,058 shift
+cycles; ``iso-sim``; ``four-state`` on the patched RTL and at gate level;
+``power-cycle``; ``split-sim`` on the final netlist and on the patched
+synthesis), and ``make eco-check-targets`` passed all 15 targets
+(``placed_timing`` +0.023 ns, utilization over the L 56.0%). Nothing stands
+in ``signoff/pending``.
+
+Two things were not done. The closing stage's edits, not a placement that
+keeps the counter and the queue together, meet these paths, so the margins
+are thin and rest on later clocks (README, "Known weaknesses"). And the
+post-route rounds still string rebuffer chains on the counter, which the
+closing stage removes; a post-route hook for the variant was not needed
+once the edits met.
+

@@ -421,3 +421,43 @@ columns stay empty until routing. Each run has its own record in this folder.
      - not run
      - not measured
      - :doc:`22_release_1_2_run`, ``22_signoff_edits.txt``
+   * - 40 release 1.2 run of the patched RTL, second build, closing stage's second named edits, first set
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow of row 39 with a close.tcl that was not committed (runs/22 gives its edits)
+     - final stage; flow's extraction only: lane 2's byte counter met, its slice queue missed, since a moved subtraction chain found no gap
+     - -0.575
+     - not measured
+     - +0.047
+     - 0
+     - not run
+     - not measured
+     - :doc:`22_release_1_2_run`
+   * - 41 release 1.2 run, second named edits, second set
+     - as row 40, with its own close.tcl (not committed)
+     - closing stage's repairs session; stopped (DPL-0036): hold buffers for 110 endpoints after eight stages at each queue entry's clock root found no room. Edits session's extraction: setup +0.006 ns
+     - +0.006
+     - 0
+     - -0.644 (before hold repair)
+     - 0
+     - \-
+     - not measured
+     - :doc:`22_release_1_2_run`
+   * - 42 release 1.2 run, second named edits, third set
+     - as row 40, with its own close.tcl (not committed)
+     - final stage; sign-off with --record, stopped in DRC: every finished check passes but clocks (shift-mode port register skew 1.2445 ns at lane 2's cnt_bytes[31], at most 1.2); make eco-gate passes, targets 15 of 15
+     - +0.023
+     - 0
+     - +0.047
+     - 0
+     - not finished
+     - not measured
+     - :doc:`22_release_1_2_run`
+   * - 43 release 1.2 run, second named edits as committed
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow of this commit (close.tcl of row 42 with nine stages on cnt_bytes[29:31])
+     - final stage; whole sign-off run with --record: SIGNOFF PASS, 30 passed (record not applicable); make eco-gate passes, targets 15 of 15
+     - +0.023
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 1,036,416
+     - :doc:`22_release_1_2_run`, ``22_signoff_close.txt``

@@ -18,16 +18,16 @@ incana_ec,wire_length_um,3.94216e+06
 incana_ec-eco,bench_bin_rate_pct,99.76
 incana_ec-eco,bench_workload_end_ns,402957
 incana_ec-eco,bench_workload_start_ns,115587
-incana_ec-eco,cell_area_um2,1.03284e+06
+incana_ec-eco,cell_area_um2,1.03642e+06
 incana_ec-eco,core_area_um2,4.7195e+06
 incana_ec-eco,die_area_um2,4.85333e+06
 incana_ec-eco,excepted_endpoints,854
 incana_ec-eco,exceptions,13
-incana_ec-eco,hold_slack_ns,-0.012676
+incana_ec-eco,hold_slack_ns,0.046923
 incana_ec-eco,max_delays_ns,7.3
 incana_ec-eco,period_ns,7.3
-incana_ec-eco,power_mw,66.6242
-incana_ec-eco,setup_slack_ns,-1.62324
+incana_ec-eco,power_mw,67.3589
+incana_ec-eco,setup_slack_ns,0.02282
 incana_ec-eco,synth_cells,52100
 incana_ec-eco,timed_endpoints,50597
-incana_ec-eco,wire_length_um,4.0393e+06
+incana_ec-eco,wire_length_um,4.04294e+06

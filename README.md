@@ -22,8 +22,8 @@ release 1.0, which no clean checkout rebuilt. The
 [release notes](doc/release_notes.rst) cover both releases and the work
 before them.
 
-**Release 1.2 is in progress and not signed off.** It adds a slice number to
-`SLICE_BYTESn[30:24]`, reads an empty queue as zero (DR-27 to DR-31), and
+**Release 1.2's layout is signed off; the release is not yet made.** It
+adds a slice number to `SLICE_BYTESn[30:24]`, reads an empty queue as zero (DR-27 to DR-31), and
 mends six defects of that patched design: words before a lane's next `SLICE`
 word are dropped, a slice keeps the `EPB` it started with, `mb_type` bin 0 of
 EI slices takes a term from a `base_mode_flag` = 1 neighbour, a `TABLE` write
@@ -37,37 +37,32 @@ after them.
 Three layouts as an ECO on release 1.1's final database missed (rows 34 to
 36, [runs/19](runs/19_slice_number_eco.rst) to
 [runs/21](runs/21_defect_mends_eco.rst); best setup -2.156 ns). Release 1.2's
-layout is now a run of the patched RTL through the whole flow: `make eco`,
-the variant `eco` ([flow chapter](doc/flow.rst), "Release 1.2"), signed off by
-`signoff/incana_ec_eco.toml`. Its first build with a final database is row 38
-([runs/22](runs/22_release_1_2_run.rst)), the flow of commit f06665e with a
-closing stage that has no named edits yet. The whole sign-off run on it gave
-`SIGNOFF FAIL incana_ec-eco (not signed off): 27 passed; failed: clocks,
-electrical, record; open: slack` ([runs/22_signoff.txt](runs/22_signoff.txt)).
-DRC and LVS are clean. Setup misses by 1.623 ns (func, 82 endpoints) and 0.456 ns (iso),
-shift-mode removal by 0.013 ns, and 16 clock pins exceed 150 ps of slew at
-the typical corner; the setup and slew misses stood in `signoff/pending`. `electrical` failed only
-on its pending row, which is now removed, and `record` on row 34's recorded
-figures; a run with `--record` on the same build then wrote row 38's
-figures to `runs/signoff.csv`. Everything else that it
-checks passes, `equiv`, `crossings` (13 of 13, with the mends' entries),
-`frozen`, LVS and `gatesim` among them. On the same final database the
-gate-level checks (`make eco-gate`) all pass, `four-state` at gate level
-included, and the target check passes 14 of 15 (`placed_timing` fails).
+layout is a run of the patched RTL through the whole flow: `make eco`, the
+variant `eco` ([flow chapter](doc/flow.rst), "Release 1.2"), signed off by
+`signoff/incana_ec_eco.toml` ([runs/22](runs/22_release_1_2_run.rst)). Its
+first build with a final database (row 38, no named closing edits) missed
+setup by 1.623 ns on lane 2's 32-bit byte counter and slice queue, whose
+critical nets ran to buffers beside the isolation clamps and back. The
+closing stage's named edits (`flow/incana_ec/variants/eco/close.tcl`, rows
+39 to 43) remove those detours, move two carry chains onto the line between
+their neighbours, and give later clocks to registers whose launch has time
+to spare, among them the counter's upper bits and each slice-queue entry's
+gated clock tree.
 
-Row 39 is row 38's chain with the closing stage's first named edits, read off
-row 38's reports (`flow/incana_ec/variants/eco/close.tcl`); it is what `make
-eco` builds now. A sign-off run of slack, clocks, electrical, equiv,
-structure, crossings, frozen, routing and antenna on it
-([runs/22_signoff_edits.txt](runs/22_signoff_edits.txt)) leaves only `slack`
-open: func setup -1.628 ns on the same path of lane 2's byte counter, with 68
-endpoints (-31.51 ns in all), and iso setup -0.192 ns (3 endpoints). The
-clock pin slew (136.9 ps worst) and the shift-mode removal now pass, so the
-clocks row left `signoff/pending`; `clocks` failed only on that stale row.
-On row 39 the gate-level checks all pass again and the target check passes
-14 of 15 (`placed_timing`); DRC, LVS and the other sign-off checks have not
-been run on it. The ECO's rules stay in `eco/layout.mk`, outside the build and
-CI; they run at commit 43528c0.
+**Row 43 is what `make eco` builds, and its whole sign-off run gave
+`SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels,
+faults, record`** ([runs/22_signoff_close.txt](runs/22_signoff_close.txt),
+layout [runs/22_routed_layout_close.png](runs/22_routed_layout_close.png)).
+Setup is met by 0.023 ns (func and iso, slow corner) and hold by 0.047 ns,
+the shift mode's port register skew is 1.065 ns (at most 1.2), the worst
+clock pin slew 137.0 ps, and DRC and LVS are clean; 60,925 placed cells,
+67.36 mW, IR drop at most 0.340%.
+The run was made with `--record`, which wrote row 43's figures to
+`runs/signoff.csv`, and `signoff/pending` holds no row. On the same final
+database `make eco-gate` passes all seven gate-level runs (`four-state` at
+gate level and `split-sim` among them) and `make eco-check-targets` passes
+all 15 targets. The ECO's rules stay in `eco/layout.mk`, outside the build
+and CI; they run at commit 43528c0.
 
 `bash .ci/run` passed on a clean clone of a5eca0d (7 passed, 0 failed); the
 commits after it change documents only. The
@@ -109,6 +104,10 @@ Closed:
   review findings up to DR-26, apart from DR-20 and DR-23.
 - The RTL, frozen at e474ab2, with its testbench and unit benches, whose
   coverage and mutant checks run in CI.
+- Release 1.2's patches (DR-27 to DR-31 and the six mends), with their
+  bench, coverage and mutant checks, and its layout (row 43), signed off by
+  `signoff/incana_ec_eco.toml` with the gate-level checks and the target
+  check.
 - The flow from RTL to GDS with the post-route and closing stages, the
   hand-off views (`make views`) and a chain that repeats from a clean
   checkout.
@@ -116,24 +115,16 @@ Closed:
 
 Open:
 
-- DR-27 (empty slice-count reads), DR-28 to DR-31 (a slice number in each
-  count, which answers DR-20) and the six mends: release 1.2. Its patched
-  RTL and testbench pass the bench, coverage and mutant checks. Its layout
-  has missed setup four times: three ECO attempts (rows 34 to 36, best
-  -2.156 ns) and the run of the patched RTL (row 38 without named closing
-  edits, -1.623 ns, the best so far; row 39 with the first ones, -1.628 ns
-  with fewer endpoints). What limits it:
-  each post-route round's setup repair strings rebuffer chains on lane 2's
-  32-bit byte counter, which the closing stage then removes, so that path
-  and lane 2's slice queue reach the closing stage unrepaired; the three
-  closing stage has no setup repair, and its named edits do not reach a
-  40-gate counter ([runs/22](runs/22_release_1_2_run.rst), "What limits it
-  and what is next"). `make signoff` has not been run with it.
+- Release 1.2 is not yet released: its RTL and testbench live as patches
+  in `eco/`, and no clean-checkout `make signoff` of both releases has been
+  run. Release 1.1's build folder from an earlier session reruns release
+  1.1's closing stage once, since its stamp hashes a changed stage script
+  (its edits session gave a byte-identical database when run again).
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
-  Its edits name cells of this chain, so any change before the closing stage
-  needs them read again off its own reports.
+  Its edits name cells of their chain, so any change before the closing
+  stage needs them read again off that chain's own reports.
 
 ## Known weaknesses
 
@@ -146,7 +137,7 @@ Open:
   empty queue shows slice 1's count. The released testbench
   (`tb/incana_ec_tb.sv`) compares every empty read under the mask
   `32'h8000_0000`, bit 31 only, which hid it. A driver of release 1.1 must
-  ignore bits 23:0 while bit 31 is clear. Release 1.2's ECO fixes it.
+  ignore bits 23:0 while bit 31 is clear. Release 1.2 mends it.
 - **DR-20.** A slice count carries no slice number, so after a dropped count
   a driver that matches counts by order cannot tell which later slice a
   count belongs to.
@@ -159,6 +150,16 @@ Open:
   logic and is met only through later capture clocks on `bin_ctx` (three
   `buf_2` stages on bits 4 to 9). A register stage between the two units is
   the RTL change that the reports would justify. It was not made.
+- **Release 1.2's margins.** Row 43 meets setup by 0.023 ns (lane 0's
+  neighbour SRAM `A_DIN[32]`, behind post-route hold cells) in the flow's
+  extraction, and many of its registers meet only through later clocks
+  from the closing stage: lane 2's byte counter bits 22 to 31, every slice
+  queue entry of lane 2, and `sel_row`, `bin_ctx`, `table_data`, `wr_data`,
+  `magnitude` and `product` bits. Those clocks use most of the shift mode's
+  1.2 ns bound on port register skew (row 42 broke it with eleven stages).
+  A 32-bit ripple-carry byte counter spread along 800 um of lane 2's
+  channel is the cause; placing the packer's counter and queue together
+  is the lasting remedy, and it was not made.
 - **Crowded switched region.** Each closing-stage edit reroutes neighbouring
   nets and moved other endpoints by up to 0.15 ns between builds. Lane 1's
   upper clock tree levels stand in a row at y 750 to 815 um, so some leaves
