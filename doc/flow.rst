@@ -1184,7 +1184,9 @@ the placement and closing stage scripts now look for a variant's own files
 and find none, and release 1.1's placement and closing edits session, run
 again with them, gave byte-identical databases. In a build folder made
 before that change, ``make`` runs those two stages of release 1.1 once more,
-since their stamps hash the stage scripts. ``make eco-src`` copies the RTL, testbench, model, cases
+since their stamps hash the stage scripts; in this checkout release 1.1's
+closing and final stages, run again so, gave its final DEF and netlist byte
+for byte (commit 9a4acf1). ``make eco-src`` copies the RTL, testbench, model, cases
 and constraints, applies ``eco/rtl.patch`` and ``eco/bench.patch``, and writes
 the copy's cases again with its patched generator; ``eco/design.json`` names
 the patched files, and the variant's synthesis reads them. Every stage from

@@ -366,7 +366,7 @@ Sign-off of row 43
 ------------------
 
 ``signoff run signoff/incana_ec_eco.toml --record`` on row 43's final
-database (excerpt ``22_signoff_close.txt``; layout
+database (flow of commit 9a4acf1) (excerpt ``22_signoff_close.txt``; layout
 ``22_routed_layout_close.png``, Metal2 to TopMetal2, from ``final.gds``, by
 ``scripts/gds_png.py``) gave ``SIGNOFF PASS incana_ec-eco: 30 passed; not
 applicable: rebuilt, levels, faults, record``. ``record`` does not judge a run

@@ -452,7 +452,7 @@ columns stay empty until routing. Each run has its own record in this folder.
      - not measured
      - :doc:`22_release_1_2_run`
    * - 43 release 1.2 run, second named edits as committed
-     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow of this commit (close.tcl of row 42 with nine stages on cnt_bytes[29:31])
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow 9a4acf1 (close.tcl of row 42 with nine stages on cnt_bytes[29:31])
      - final stage; whole sign-off run with --record: SIGNOFF PASS, 30 passed (record not applicable); make eco-gate passes, targets 15 of 15
      - +0.023
      - 0

@@ -64,8 +64,10 @@ gate level and `split-sim` among them) and `make eco-check-targets` passes
 all 15 targets. The ECO's rules stay in `eco/layout.mk`, outside the build
 and CI; they run at commit 43528c0.
 
-`bash .ci/run` passed on a clean clone of a5eca0d (7 passed, 0 failed); the
-commits after it change documents only. The
+Row 43 is the flow of commit 9a4acf1. `bash .ci/run` passed on a clean clone
+of 9a4acf1 (7 passed, 0 failed); the commits after it change documents only.
+Release 1.1's closing and final stages, run again in this checkout with the
+changed closing-stage scripts, gave its final DEF and netlist byte for byte. The
 whole sign-off run of release 1.1 on its rebuild in this checkout, with the
 crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
 
@@ -117,9 +119,7 @@ Open:
 
 - Release 1.2 is not yet released: its RTL and testbench live as patches
   in `eco/`, and no clean-checkout `make signoff` of both releases has been
-  run. Release 1.1's build folder from an earlier session reruns release
-  1.1's closing stage once, since its stamp hashes a changed stage script
-  (its edits session gave a byte-identical database when run again).
+  run.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
