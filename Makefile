@@ -49,12 +49,14 @@ ROUTED_LIBS := flow/lib/extraction.tcl
 # closing stage's library and named edits only by the closing stage (mk/close.mk)
 POST_ROUTE_LIBS := flow/lib/post_route.tcl flow/$(BLOCK)/eco.tcl
 CLOSE_LIBS := flow/lib/close.tcl $(or $(VARIANT_CLOSE),flow/$(BLOCK)/close.tcl)
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES) $(VARIANT_CLOCK))
+# the layout rules stage's library is read only by that stage (mk/rules.mk)
+RULES_LIBS := flow/lib/rules.tcl
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) $(RULES_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES) $(VARIANT_CLOCK))
 ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)
 
-.PHONY: all synth floorplan place cts global-route route final views signoff early check-targets ci ci-signoff unit clean FORCE
+.PHONY: all synth floorplan place cts global-route route rules final views signoff early check-targets antenna-strict ci ci-signoff unit clean FORCE
 all: place
 
 # synthesis
@@ -92,10 +94,12 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.stamp
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW) FLOW_IN=$(BUILD)/5_global_route.odb FLOW_OUT=$@ FLOW_ROUTE_END_ITER=$(ROUTE_END_ITER) \
 	  $(OPENROAD) -log $(BUILD)/logs/5_route.log flow/stages/route.tcl
-# the post-route stage's rounds (mk/post_route.mk) and the closing stage (mk/close.mk)
+# the post-route stage's rounds (mk/post_route.mk), the closing stage (mk/close.mk) and the layout rules
+# stage (mk/rules.mk)
 include mk/post_route.mk
 include mk/close.mk
-FINAL_INPUT := $(CLOSE_DB)
+include mk/rules.mk
+FINAL_INPUT := $(RULES_DB)
 $(eval $(call stage,6_final,$(FINAL_INPUT),final,ROUTED_FILES))
 
 $(BUILD)/4_cts.odb $(BUILD)/5_global_route.odb $(BUILD)/5_route.odb \
@@ -122,6 +126,13 @@ early: $(BUILD)/3_place.odb
 TARGET_DB := $(BUILD)/3_place.odb
 check-targets: $(TARGET_DB)
 	FLOW_DB=$< FLOW_BLOCK=$(BLOCK) FLOW_BUILD=$(BUILD) $(OPENROAD) -python scripts/check_targets.py
+
+# the strict antenna check of the final GDS (scripts/antenna_strict.py), which counts a diffusion only from
+# the metal that joins it and sees the SRAMs' own gates and wires; it stands in for what signoff's antenna
+# check, which reads the database, cannot see. Release 1.2's is eco-antenna-strict (mk/eco.mk)
+antenna-strict: $(BUILD)/6_final.odb $(BUILD)/final.gds
+	openroad -exit -no_splash -python scripts/antenna_strict.py $(BUILD)/final.gds $(BLOCK) \
+	  build/antenna_strict/$(notdir $(BUILD)) --threads $(THREADS) --odb $(BUILD)/6_final.odb
 
 ci-signoff:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
@@ -159,7 +170,7 @@ include mk/views.mk
 include mk/eco.mk
 
 # release 1.1 and release 1.2's run of the patched RTL. The two sign-off runs go side by side, each in
-# its own folder, and each runs the gate-level checks of its own netlist after it
+# its own folder; the gate-level checks of each netlist and the strict antenna check of each GDS follow
 SIGNOFF_JOBS := 7
 signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb
@@ -170,6 +181,8 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory scan-flush iso-sim four-state power-cycle
 	$(MAKE) --no-print-directory four-state GATE_LEVEL=1
 	$(MAKE) --no-print-directory eco-gate
+	$(MAKE) --no-print-directory antenna-strict
+	$(MAKE) --no-print-directory eco-antenna-strict
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(BLOCK) build/signoff/$(BLOCK).early build/signoff/$(ECO)

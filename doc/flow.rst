@@ -56,6 +56,11 @@ Stages
        ``mk/close.mk``
      - closing stage: the block's named edits and their routes; extraction;
        electrical and hold repair; antenna sessions
+   * - ``make rules``
+     - ``5_rules.odb``
+     - ``flow/stages/rules.tcl``, ``flow/lib/rules.tcl``, ``mk/rules.mk``
+     - layout rules stage: the n-well gap at the switched region's west edge,
+       diodes at the SRAM inputs, their routes and antenna rounds
    * - ``make final``
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
@@ -464,6 +469,10 @@ the implementation.
        and the reset bypass in ``shift``
    * - ``[[allow]]``
      - the lockup latches
+   * - ``[decks]``
+     - ``extra_rules = true``: the ``drc`` check runs the kit's extra rules
+       (``sg13g2_maximal.drc``) as well, which a block of over 10,000 cells
+       otherwise gets only at a release; NW.b1 is one of them
 
 ``signoff/pending`` holds a row for every check that cannot pass yet, with its
 reason. Rows with a key of the form ``targets.ITEM`` belong to the target
@@ -525,6 +534,29 @@ and holds it to the floorplan and scan targets. Its report is
    * - ``placed_timing``
      - worst setup slack after placement at the slow corner is within 5% of
        the core period
+
+Strict antenna check
+--------------------
+
+signoff's ``antenna`` check reads the database, whose SRAM pins carry no
+gate area, and the kit's KLayout antenna deck, which reads the GDS, marks a
+net as protected as soon as a diffusion joins it on any layer: a gate whose
+lower metal reaches its driver or a diode only through a higher metal passes
+there. ``make antenna-strict`` (release 1.2: ``make eco-antenna-strict``)
+runs ``scripts/antenna_strict.py`` on the final GDS. The script writes a copy
+of the kit's deck into ``build/antenna_strict/BUILD/`` at run time, with
+three edits: each layer's ratio counts as zero only where a diffusion of over
+0.16 um2 is joined to the gate through that layer and those below it; the
+net-wide diode flag is held at zero, so the bars without a diode (Ant.b,
+cumulative metal, 200; Ant.d, cumulative via, 20) judge every gate; and the
+rule values are read from the kit's folder. It then runs the copy in KLayout
+on four threads. Any marker fails the check, and each is named by the
+instance whose outline holds it in the final database
+(``summary.txt`` beside the report). So does a KLayout run that stops, a
+missing or unreadable report, and a kit deck in which an edit's text is not
+found exactly once. The check is the project's own, and stands in for what
+signoff's ``antenna`` check cannot see (the ``tool:`` row in
+``signoff/pending``).
 
 Continuous integration
 ----------------------
@@ -1143,12 +1175,51 @@ round count and one stamp for its whole chain. Its sessions:
 ``CLOSE_STAGE = 0`` leaves the stage out, and the final stage then reads the
 last post-route round's database.
 
+Layout rules stage
+~~~~~~~~~~~~~~~~~~
+
+The layout rules stage (``make rules``, ``mk/rules.mk``,
+``flow/stages/rules.tcl`` with the tools of ``flow/lib/rules.tcl``) is one
+session on the closing stage's last database, with a stamp of its own. It
+mends two of the kit's rules that the routed database can break where the
+flow's own checks do not look.
+
+- NW.b1 wants 1.8 um of p-well between n-wells on different nets. The
+  floorplan cuts every row that crosses the switched region's west edge and
+  leaves four sites (1.92 um) free on the always-on side. The kit's cells
+  draw their n-well 0.24 um past each side (``sg13g2_stdcell.gds``), so the
+  last always-on cell's n-well (``VDD``) and the first switched cell's
+  (``VDD_EN``) stand 1.44 um apart. ``widen_region_edge_gap`` shortens each
+  always-on row that ends at the edge until the gap less two overhangs is
+  1.8 um or more: five sites, 2.40 um, for n-wells 1.92 um apart. Cells on
+  the dropped sites move to the nearest gap on the always-on side, and fill
+  goes only into rows, so none is put there later. The floorplan still cuts
+  four sites; the stage makes the fifth, since a floorplan change would
+  rebuild both releases from placement on.
+- Antennas at the SRAM inputs. The technology LEF gives a macro's input
+  pins no gate area, and the macro's own wire behind each pin is not in the
+  database, so ``check_antennas``, the router's repair and signoff's
+  ``antenna`` check pass nets that the GDS can fail. ``diode_macro_inputs``
+  puts an ``sg13g2_antennanp`` in the nearest gap to each SRAM input that
+  logic or a port drives, on the SRAM's side of the region's edge. Tie
+  cells protect their own nets with their diffusion, and clock pins get no
+  diode, since it would move the SRAM's clock arrival, on which hold into
+  the SRAMs depends. ``make antenna-strict`` judges the result on the GDS
+  (`Strict antenna check`_).
+
+The changed nets are then routed as the closing stage routes its edits, and
+up to three antenna rounds follow on the new routes, each with the closing
+stage's antenna buffers and diodes and the routes of the nets that it
+changed. ``RULES_STAGE = 0`` leaves the stage out, and the final stage then
+reads the closing stage's database.
+
 Final stage
 ~~~~~~~~~~~
 
-The final stage reads the closing stage's last antenna session's database
-(``5_close_antennas_3.odb``, or the last post-route round's with
-``CLOSE_STAGE = 0``) and fills the rows with ``sg13g2_fill_1`` to ``fill_8``
+The final stage reads the layout rules stage's database (``5_rules.odb``;
+the closing stage's last antenna session's, ``5_close_antennas_3.odb``,
+with ``RULES_STAGE = 0``, or the last post-route round's with
+``CLOSE_STAGE = 0`` as well) and fills the rows with ``sg13g2_fill_1`` to ``fill_8``
 only, since the kit's decap cells break Metal1 spacing (M1.b) next to routed
 wires. Supplies are connected again by script, and the database, the DEF and
 the netlist are written before the extraction (see `Extraction`_). The final

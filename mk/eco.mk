@@ -51,6 +51,11 @@ eco-route: $(ECO_SRC)/applied
 eco: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory final VARIANT=eco
 
+# the strict antenna check of release 1.2's final GDS
+.PHONY: eco-antenna-strict
+eco-antenna-strict: eco
+	$(MAKE) --no-print-directory antenna-strict VARIANT=eco
+
 # the target check on release 1.2's final database, against its own floorplan
 eco-check-targets: eco
 	$(MAKE) --no-print-directory check-targets VARIANT=eco TARGET_DB=$(ECO_BUILD)/6_final.odb

@@ -31,6 +31,12 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# layout decks: the kit's extra rules too (sg13g2_maximal.drc), which a block of over 10,000 cells
+# otherwise runs only at a release; among them is NW.b1, the p-well between n-wells on different
+# supplies, which the region's edge must meet
+[decks]
+extra_rules = true
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
