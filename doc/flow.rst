@@ -57,10 +57,14 @@ Stages
      - closing stage: the block's named edits and their routes; extraction;
        electrical and hold repair; antenna sessions
    * - ``make rules``
-     - ``5_rules.odb``
-     - ``flow/stages/rules.tcl``, ``flow/lib/rules.tcl``, ``mk/rules.mk``
-     - layout rules stage: the n-well gap at the switched region's west edge,
-       diodes at the SRAM inputs, their routes and antenna rounds
+     - ``5_rules.odb``, ``5_rules_extracted.*.spef``, ``5_rules_timing.odb``,
+       ``5_rules_antennas_N.odb``
+     - ``flow/stages/rules.tcl``, ``flow/lib/rules.tcl``,
+       ``flow/stages/extract.tcl``, ``flow/stages/close.tcl``, ``mk/rules.mk``
+     - layout rules stage: the n-well gap at the switched region's west edge
+       and diodes at the SRAM inputs, with their routes; extraction; later
+       clocks and faster delay cells for the setup misses, slew and hold
+       repair; antenna sessions
    * - ``make final``
      - ``6_final.odb``, ``final.gds``
      - ``flow/stages/final.tcl``
@@ -1179,10 +1183,10 @@ Layout rules stage
 ~~~~~~~~~~~~~~~~~~
 
 The layout rules stage (``make rules``, ``mk/rules.mk``,
-``flow/stages/rules.tcl`` with the tools of ``flow/lib/rules.tcl``) is one
-session on the closing stage's last database, with a stamp of its own. It
-mends two of the kit's rules that the routed database can break where the
-flow's own checks do not look.
+``flow/stages/rules.tcl`` with the tools of ``flow/lib/rules.tcl``) reads
+the closing stage's last database and runs in sessions under one stamp of
+its own. It mends two of the kit's rules that the routed database can
+break where the flow's own checks do not look.
 
 - NW.b1 wants 1.8 um of p-well between n-wells on different nets. The
   floorplan cuts every row that crosses the switched region's west edge and
@@ -1207,16 +1211,37 @@ flow's own checks do not look.
   the SRAMs depends. ``make antenna-strict`` judges the result on the GDS
   (`Strict antenna check`_).
 
-The changed nets are then routed as the closing stage routes its edits, and
-up to three antenna rounds follow on the new routes, each with the closing
-stage's antenna buffers and diodes and the routes of the nets that it
-changed. ``RULES_STAGE = 0`` leaves the stage out, and the final stage then
+These edits (``FLOW_STEP=edits``, ``5_rules.odb``) end with the changed nets
+routed as the closing stage routes its edits. ``flow/stages/extract.tcl``
+then extracts that database, and a timing session (``FLOW_STEP=timing``,
+``5_rules_timing.odb``) reads the extraction. Rerouting the edits' nets also
+reroutes neighbours, and in lane 2's crowded channel that moved setup by
+about 0.1 ns. Each register that misses setup at the slow corner takes a
+later clock (``delay_missing_captures``): its clock pin goes behind a
+``buf_8``, with up to two ``buf_2`` stages in front of it, grouped by leaf
+net, where its own hold slack and the setup slack of the paths that it
+launches both stay 0.03 ns above the lateness. A miss that no later clock
+mends, such as an SRAM input, gets the hold repair's delay cells on its
+worst path made faster, one step of the ``dlygate4sd3_1``, ``sd2_1``,
+``sd1_1`` family at a time, the cell with the most hold slack through it
+first, each step kept only while that slack stays above 0.03 ns
+(``speed_up_delay_cells``). Slew and capacitance are then repaired as in
+the closing stage's repairs session, and hold where the extraction misses
+it. The resizer's setup repair is not used: in a scratch session on that
+extraction it crashed as in the closing stage. Three antenna sessions of
+the closing stage (``flow/stages/close.tcl``, ``FLOW_STEP=antennas``,
+``5_rules_antennas_N.odb``) follow, each a session of its own, since the
+detailed router keeps the names of the cells it has seen and the region
+fix-ups rename diodes that go on the switched side (DRT-0297). The stage
+repairs slew only on the edits session's extraction, before its own later
+routes. ``RULES_STAGE = 0`` leaves the stage out, and the final stage then
 reads the closing stage's database.
 
 Final stage
 ~~~~~~~~~~~
 
-The final stage reads the layout rules stage's database (``5_rules.odb``;
+The final stage reads the layout rules stage's last antenna session's
+database (``5_rules_antennas_3.odb``;
 the closing stage's last antenna session's, ``5_close_antennas_3.odb``,
 with ``RULES_STAGE = 0``, or the last post-route round's with
 ``CLOSE_STAGE = 0`` as well) and fills the rows with ``sg13g2_fill_1`` to ``fill_8``

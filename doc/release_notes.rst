@@ -1,6 +1,31 @@
 Release notes
 =============
 
+Layout rules (both releases)
+----------------------------
+
+The layouts of rows 33 (release 1.1) and 43 (release 1.2) break NW.b1 at
+the switched region's west edge, where ``VDD``'s and ``VDD_EN``'s n-wells
+stand 1.44 um apart against 1.8 um, which their sign-off runs did not
+judge. Row 33 also breaks the antenna rule on nets into SRAM inputs, where
+the SRAM's own wire behind the pin counts (up to 249.4 against 200); row
+43's GDS was not put through that check. The sign-off configuration now runs the kit's extra rules, the
+project's strict antenna check judges each GDS, and both releases are built
+through a layout rules stage after the closing stage
+(:doc:`../runs/23_layout_rules`, rows 44 to 46; :doc:`flow`, "Layout rules
+stage"). Neither release's RTL changes.
+
+- Release 1.1's layout through the stage (row 45) is not signed off:
+  ``SIGNOFF FAIL incana_ec: 28 passed; failed: electrical``, one net
+  (``init_word[94]``) at 2.599 ns of slew against 2.507 ns. DRC with the
+  extra rules, LVS and slack (setup +0.029 ns, hold +0.030 ns) pass, and so
+  do its gate-level checks and target check. The strict antenna check fails
+  on two inputs, at 202.5 and 200.1 against 200. Row 33's layout, the one
+  first signed off as release 1.1, breaks NW.b1 and the antenna rule.
+- Release 1.2's layout through the stage (row 46): ``SIGNOFF PASS
+  incana_ec-eco: 30 passed``, setup +0.001 ns and hold +0.049 ns, with its
+  gate-level checks, target check and strict antenna check passing.
+
 Release 1.2 (in progress)
 -------------------------
 

@@ -394,7 +394,8 @@ Checks shown to fail
 
 The checks added for the skid buffers of lanes 1 and 2 and for the table
 macros were each seen to fail once, with the full bench run by the sign-off
-command.
+command. The strict antenna check of the layout was seen to fail on a GDS
+that breaks the rule.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +432,13 @@ command.
        the one-cycle wait for the powered region in ``u_pwr``)
      - Fail in ``test=isolation`` only: ``syn1_ready`` high while the reset
        is held.
+   * - Strict antenna check (``scripts/antenna_strict.py``, ``make
+       antenna-strict``)
+     - release 1.1's final GDS as the flow of commit 4f8d071 builds it,
+       before the layout rules stage
+     - Fail: 72 markers on 15 gate shapes, the worst 249.4 against 200 on
+       Metal3 at an input of lane 2's context SRAM
+       (:doc:`../runs/23_layout_rules`, row 44).
 
 Runs
 ~~~~

@@ -461,3 +461,33 @@ columns stay empty until routing. Each run has its own record in this folder.
      - 0
      - 1,036,416
      - :doc:`22_release_1_2_run`, ``22_signoff_close.txt``
+   * - 44 both releases rebuilt at 4f8d071 from empty folders
+     - flow 4f8d071 (release 1.1: RTL e474ab2; release 1.2: with eco/rtl.patch of d8e7af2)
+     - final stage; release 1.1 byte-identical to row 33 (DEF and netlist MD5); release 1.2 with row 43's slack. The kit's nwell table on a window at the region's west edge: 48 NW.b1 markers (release 1.1); strict antenna check on release 1.1's GDS: fail, 72 markers on 15 gate shapes, worst 249.4
+     - +0.040 / +0.023
+     - 0 / 0
+     - +0.010 / +0.047
+     - 0
+     - NW.b1 broken (found outside signoff)
+     - as rows 33 and 43
+     - :doc:`23_layout_rules`
+   * - 45 release 1.1 with the layout rules stage
+     - RTL e474ab2; flow 41adf3a
+     - final stage; whole sign-off run with --record: SIGNOFF FAIL, 28 passed, electrical fails (3 pins of init_word[94] at 2.599 ns of slew against 2.507); DRC with the kit's extra rules clean; strict antenna check fails (202.5 and 200.1); gate-level checks pass, targets 15 of 15
+     - +0.029
+     - 0
+     - +0.020
+     - 0
+     - 0
+     - 1,012,063
+     - :doc:`23_layout_rules`, ``23_signoff_release_1_1.txt``
+   * - 46 release 1.2 with the layout rules stage
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow 41adf3a
+     - final stage; whole sign-off run with --record: SIGNOFF PASS, 30 passed (record not applicable); DRC with the kit's extra rules clean; strict antenna check passes; make eco-gate passes, targets 15 of 15
+     - +0.001
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1,041,112
+     - :doc:`23_layout_rules`, ``23_signoff_release_1_2.txt``

@@ -142,7 +142,10 @@ def main():
 
     if not args.gds.is_file():
         sys.exit(f"antenna_strict: no GDS {args.gds}")
+    # KLayout takes a relative report path from the layout's folder
+    args.gds = args.gds.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
+    args.out = args.out.resolve()
     deck = args.out / "strict.drc"
     report = args.out / "antenna.lyrdb"
     log = args.out / "klayout.log"

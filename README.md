@@ -12,13 +12,37 @@ reference cache.
 
 ## Release
 
-**Release 1.1 is signed off: `SIGNOFF PASS incana_ec: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`.** It is the RTL of commit
-e474ab2 built by the flow of commit 99a56f5 (row 33 of the
-[runs table](runs/runs.rst), [A repeatable chain](runs/18_repeatable_chain.rst)).
-`signoff/pending` holds no row of its configuration, and `make signoff` from a clean checkout rebuilt
-the same final DEF, netlist and sign-off figures. Release 1.1 replaces
-release 1.0, which no clean checkout rebuilt. The
+**Layout rules (rows 44 to 46, [runs/23](runs/23_layout_rules.rst)).** The
+layouts of rows 33 and 43 break a rule of the kit that their sign-off runs
+did not judge: at the switched region's west edge, `VDD`'s and `VDD_EN`'s
+n-wells stand 1.44 um apart, and NW.b1 wants 1.8 um of p-well between
+n-wells on different nets. Row 33 also breaks the antenna rule on nets into
+SRAM inputs: the cumulative ratio reaches 249.4 against 200 (lane 2's
+context SRAM), counting the SRAM's own wire behind the pin; row 43's GDS
+was not put through that check. signoff's `drc`
+had left out the kit's extra rules, which hold NW.b1, and its `antenna`
+check reads the database, in which SRAM pins have no gate area. The
+configuration now runs the extra rules (`[decks] extra_rules = true`), the
+project's strict antenna check (`make antenna-strict`,
+`make eco-antenna-strict`) judges the GDS, and a layout rules stage after
+the closing stage (`make rules`, [flow chapter](doc/flow.rst), "Layout rules
+stage") mends both in each release: it widens the edge's always-on gap to
+five sites, puts a diode beside each SRAM input that logic drives, and then
+gives the registers that the new routes left short of setup a later clock.
+
+**Release 1.1's layout is not signed off at present.** It is the RTL of commit e474ab2 built by the
+flow of commit 41adf3a (row 45 of the [runs table](runs/runs.rst)).
+Its whole sign-off run gave `SIGNOFF FAIL incana_ec: 28 passed; failed:
+electrical` ([runs/23_signoff_release_1_1.txt](runs/23_signoff_release_1_1.txt),
+layout [runs/23_routed_layout.png](runs/23_routed_layout.png)): one net,
+`init_word[94]`, reaches 2.599 ns of slew against 2.507 ns after the layout
+rules stage's routes lengthened it. DRC with the kit's extra rules, LVS,
+slack (setup +0.029 ns, hold +0.030 ns) and every other check pass, as do
+the gate-level checks and the target check; the strict antenna check fails
+on two inputs (202.5 and 200.1 against 200, down from 249.4). Row 33, the layout first signed off as release 1.1 (the flow of
+commit 99a56f5, [A repeatable chain](runs/18_repeatable_chain.rst)), breaks
+NW.b1 and the antenna rule, and row 45 replaces it; the RTL is unchanged.
+Release 1.1 replaced release 1.0, which no clean checkout rebuilt. The
 [release notes](doc/release_notes.rst) cover both releases and the work
 before them.
 
@@ -49,54 +73,58 @@ their neighbours, and give later clocks to registers whose launch has time
 to spare, among them the counter's upper bits and each slice-queue entry's
 gated clock tree.
 
-**Row 43 is what `make eco` builds, and its whole sign-off run gave
-`SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels,
-faults, record`** ([runs/22_signoff_close.txt](runs/22_signoff_close.txt),
-layout [runs/22_routed_layout_close.png](runs/22_routed_layout_close.png)).
-Setup is met by 0.023 ns (func and iso, slow corner) and hold by 0.047 ns,
-the shift mode's port register skew is 1.065 ns (at most 1.2), the worst
-clock pin slew 137.0 ps, and DRC and LVS are clean; 60,925 placed cells,
-67.36 mW, IR drop at most 0.340%.
-The run was made with `--record`, which wrote row 43's figures to
-`runs/signoff.csv`, and `signoff/pending` holds no row. On the same final
-database `make eco-gate` passes all seven gate-level runs (`four-state` at
-gate level and `split-sim` among them) and `make eco-check-targets` passes
-all 15 targets. The ECO's rules stay in `eco/layout.mk`, outside the build
-and CI; they run at commit 43528c0.
+Row 43, with those edits, gave `SIGNOFF PASS incana_ec-eco` at commit
+9a4acf1 ([runs/22_signoff_close.txt](runs/22_signoff_close.txt)) but breaks
+NW.b1 as row 33 does. **Row 46 is what `make eco`
+builds now: row 43's chain with the layout rules stage, and its whole
+sign-off run gave `SIGNOFF PASS incana_ec-eco: 30 passed; not applicable:
+rebuilt, levels, faults, record`** ([runs/23_signoff_release_1_2.txt](runs/23_signoff_release_1_2.txt)),
+with the kit's extra rules in DRC. Setup is met by 0.001 ns (0.000781 ns,
+func and iso, slow corner) and hold by 0.049 ns, the shift mode's port
+register skew is 1.072 ns (at most 1.2), the worst clock pin slew 137.0 ps,
+and DRC and LVS are clean; 61,753 placed cells, 67.38 mW, IR drop at most
+0.339%. The run was made with `--record`, which wrote row 46's figures to
+`runs/signoff.csv`. On the same final database `make eco-gate` passes all
+seven gate-level runs, the target check (as `make eco-check-targets` runs
+it) passes all 15 targets, and the strict antenna check passes with no
+marker.
+The ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run
+at commit 43528c0.
 
-Row 43 is the flow of commit 9a4acf1. `bash .ci/run` passed on a clean clone
-of 9a4acf1 (7 passed, 0 failed); the commits after it change documents only.
-Release 1.1's closing and final stages, run again in this checkout with the
-changed closing-stage scripts, gave its final DEF and netlist byte for byte. The
-whole sign-off run of release 1.1 on its rebuild in this checkout, with the
-crossing entries moved into each configuration, gave `SIGNOFF PASS` again.
+Rows 45 and 46 are the flow of commit 41adf3a. `bash .ci/run` passed on a
+clean clone of 41adf3a (7 passed, 0 failed). With the pending row for
+`init_word[94]`, `signoff run signoff/incana_ec.toml --only electrical`
+reads the item as open; no whole run of release 1.1 with that row has been
+made.
 
 ## Targets and results
 
-Row 33 is the whole sign-off run of release 1.1's build (excerpt
-[runs/18_signoff.txt](runs/18_signoff.txt)). The gate-level checks and the
-target check ran on the same final database. Other sources are named in
-their row.
+Row 45 is the whole sign-off run of release 1.1's build through the layout
+rules stage (excerpt
+[runs/23_signoff_release_1_1.txt](runs/23_signoff_release_1_1.txt)). The
+gate-level checks, the target check and the strict antenna check ran on the
+same final database. Other sources are named in their row.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bin rate, slowest lane, workload run | 98% or more | 99.76% | row 33 |
-| Testbench on the RTL, gate-level simulation | all pass | 10 of 10 runs; gatesim 20 of 20 items | row 33 |
-| Line and branch coverage | 90% each | 98.9% and 98.5% | row 33 |
-| Mutants killed, all and control | 26 of 30, 14 of 20 | 29 of 30 (the survivor argued equivalent), 20 of 20 | row 33 |
-| Instances | about 32,000 planned, 64,000 ceiling | 51,380 synthesized, 59,538 placed without fill | row 33 |
-| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed in 2,016 shift cycles | [runs/18_final_reports.txt](runs/18_final_reports.txt); `make scan-flush` on row 33 |
-| Utilization over the L | 52% at RTL freeze | netlist 51.8%, final 55.3% | `make check-targets` at e742a1b; [runs/18_final_reports.txt](runs/18_final_reports.txt) |
-| Floorplan and scan targets | all pass | 15 of 15 | `make check-targets` on row 33 |
-| Setup, slow corner | met | +0.040 ns func, +0.047 ns iso | row 33 |
-| Hold, every mode and corner | met | +0.010 ns (fast corner) | row 33 |
-| Port register skew from the mean, slow corner | 0.5 ns func, 1.2 ns shift | 0.491 ns, 0.926 ns | row 33 |
-| Clock pin slew, typical corner | 150 ps | 144.8 ps worst, 0 of 7,617 pins over | row 33 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass; worst slew 0.5943 ns against 0.5952 ns, worst load 296.9 fF against 300 fF | row 33 |
-| Power over the coding window | no limit | 66.64 mW | row 33 |
-| Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.289% / 0.176% / 0.339% | row 33 |
-| Routing, antenna, DRC, LVS | clean | 0 router violations, 0 antenna nets, DRC and LVS clean (density not checked) | row 33 |
-| Scan flush, isolation, four-state reset, power cycle | pass | pass | `make signoff`'s gate-level checks on row 33 |
+| Bin rate, slowest lane, workload run | 98% or more | 99.76% | row 45 |
+| Testbench on the RTL, gate-level simulation | all pass | 10 of 10 runs; gatesim 20 of 20 items | row 45 |
+| Line and branch coverage | 90% each | 98.9% and 98.5% | row 45 |
+| Mutants killed, all and control | 26 of 30, 14 of 20 | 29 of 30 (the survivor argued equivalent), 20 of 20 | row 45 |
+| Instances | about 32,000 planned, 64,000 ceiling | 51,380 synthesized, 60,372 placed without fill | row 45 |
+| Scan chains | 8, none across the boundary, longest at most 1.10 x shortest | 3 + 5 chains of 1,008 to 917 flops, ratio 1.099; all 8 flushed in 2,016 shift cycles | `make check-targets` and `make scan-flush` on row 45 |
+| Utilization over the L | 52% at RTL freeze | netlist 51.8%, final 55.4% | `make check-targets` on row 45 |
+| Floorplan and scan targets | all pass | 15 of 15 | `make check-targets` on row 45 |
+| Setup, slow corner | met | +0.029 ns func, +0.038 ns iso | row 45 |
+| Hold, every mode and corner | met | +0.030 ns (fast corner) | row 45 |
+| Port register skew from the mean, slow corner | 0.5 ns func, 1.2 ns shift | 0.496 ns, 0.877 ns | row 45 |
+| Clock pin slew, typical corner | 150 ps | 146.3 ps worst, 0 of 7,617 pins over | row 45 |
+| Slew, capacitance, fanout | Liberty and SDC limits | **fail**: 3 pins over the slew limit on `init_word[94]`, 2.599 ns against 2.507 ns (slow corner); worst load 295.5 fF against 300 fF | row 45 |
+| Power over the coding window | no limit | 66.75 mW | row 45 |
+| Static IR drop, VDD / VDD_EN / VSS | 1.6% each | 0.286% / 0.176% / 0.337% | row 45 |
+| Routing, antenna, DRC, LVS | clean | 0 router violations, 0 antenna nets in signoff's check, DRC with the kit's extra rules and LVS clean (density not checked) | row 45 |
+| Antenna rule on the GDS (strict antenna check) | 200 | **fail**: 2 inputs over, 202.5 (lane 2's output FIFO SRAM, a `B_ADDR` pin without a diode) and 200.1 (`wire19071/A`); was 249.4 at row 44 | `make antenna-strict` on row 45 |
+| Scan flush, isolation, four-state reset, power cycle | pass | pass (scan flush, isolation, power cycle, four-state on the RTL and at gate level) | `make signoff`'s gate-level checks on row 45 |
 
 ## Closed and open
 
@@ -107,16 +135,31 @@ Closed:
 - The RTL, frozen at e474ab2, with its testbench and unit benches, whose
   coverage and mutant checks run in CI.
 - Release 1.2's patches (DR-27 to DR-31 and the six mends), with their
-  bench, coverage and mutant checks, and its layout (row 43), signed off by
-  `signoff/incana_ec_eco.toml` with the gate-level checks and the target
-  check.
-- The flow from RTL to GDS with the post-route and closing stages, the
-  hand-off views (`make views`) and a chain that repeats from a clean
-  checkout.
-- Sign-off of release 1.1 with the gate-level checks and the target check.
+  bench, coverage and mutant checks, and its layout (row 46), signed off by
+  `signoff/incana_ec_eco.toml` with the gate-level checks, the target check
+  and the strict antenna check.
+- The flow from RTL to GDS with the post-route, closing and layout rules
+  stages, the hand-off views (`make views`) and a chain that repeats from a
+  clean checkout (row 44 rebuilt row 33 byte for byte on this host).
+- NW.b1 at the switched region's west edge in both releases: the kit's extra
+  rules now run in signoff's `drc`, and pass on rows 45 and 46.
 
 Open:
 
+- **Release 1.1's layout (row 45) is not signed off.** `electrical` fails
+  on one net, `init_word[94]`: 2.599 ns of slew against 2.507 ns at the slow
+  corner, after the layout rules stage's routes lengthened it from 0.185 pF
+  to 0.199 pF. The stage repairs slew once, before its own later routes;
+  a slew repair after its antenna sessions is the next step. The pending
+  row `incana_ec:electrical:slew/*` lists it.
+- **The strict antenna check fails on release 1.1's GDS** (row 45): 202.5
+  at lane 2's output FIFO SRAM `B_ADDR[5]`, which got no diode because the
+  rows within 60 um of the pin are full, and 200.1 at `wire19071/A`, a
+  standard cell's gate that `check_antennas` passes. The SRAM inputs of
+  both releases without a diode are listed in each build's
+  `reports/5_rules_macro_inputs.rpt` (21 and 31). signoff's `antenna`
+  check cannot see these nets; its pending row starts with 'tool:', and
+  `make antenna-strict` stands in.
 - Release 1.2 is not yet released: its RTL and testbench live as patches
   in `eco/`, and no clean-checkout `make signoff` of both releases has been
   run.
@@ -124,7 +167,15 @@ Open:
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
   Its edits name cells of their chain, so any change before the closing
-  stage needs them read again off that chain's own reports.
+  stage needs them read again off that chain's own reports. The layout
+  rules stage's timing session mends setup with later clocks and faster
+  delay cells only: in a scratch session on release 1.1's edits database
+  and its extraction, the resizer's setup repair crashed as in the closing
+  stage (signal 11 in `GlobalRouter::getPinGridPositions`, and in
+  `GlobalRouter::addDirtyNet` with buffering left out).
+- The floorplan still leaves four sites at the region's edge; the layout
+  rules stage makes the fifth on the routed database. Putting five in the
+  floorplan would rebuild both releases from placement on.
 
 ## Known weaknesses
 
@@ -141,25 +192,29 @@ Open:
 - **DR-20.** A slice count carries no slice number, so after a dropped count
   a driver that matches counts by order cannot tell which later slice a
   count belongs to.
-- **Thin margins.** Setup +0.040 ns, hold +0.010 ns (into SRAM
-  `u_lane0.u_nbr.u_ram.u_macro` from `u_lane0.u_ctxsel.mb_class[1]`), port
-  register skew 0.491 ns against 0.5 ns, the slew at
-  `u_init.u_tab0.u_macro/A_DIN[44]`, the load of `u_init.g40/Y` and the worst
-  clock pin (144.8 ps), all from row 33.
+- **Thin margins.** Release 1.1 (row 45): setup +0.029 ns, hold +0.030 ns,
+  port register skew 0.496 ns against 0.5 ns, the load of `u_init.g40/Y`
+  (295.5 fF against 300) and the worst clock pin (146.3 ps against 150).
+  Nine of lane 2's registers meet setup only through the later clocks of
+  the layout rules stage's timing session.
+- **Diodes far from their pins.** The layout rules stage puts each SRAM
+  input's diode in the nearest free site, up to 116 um from the pin, and
+  where the router joins it to the net decides whether it protects the
+  gate; the strict antenna check on the GDS is the only judge.
 - **Lane 1's binarizer into its context selector** runs about 6.3 ns of
   logic and is met only through later capture clocks on `bin_ctx` (three
   `buf_2` stages on bits 4 to 9). A register stage between the two units is
   the RTL change that the reports would justify. It was not made.
-- **Release 1.2's margins.** Row 43 meets setup by 0.023 ns (lane 0's
-  neighbour SRAM `A_DIN[32]`, behind post-route hold cells) in the flow's
-  extraction, and many of its registers meet only through later clocks
-  from the closing stage: lane 2's byte counter bits 22 to 31, every slice
-  queue entry of lane 2, and `sel_row`, `bin_ctx`, `table_data`, `wr_data`,
-  `magnitude` and `product` bits. Those clocks use most of the shift mode's
-  1.2 ns bound on port register skew (row 42 broke it with eleven stages).
-  A 32-bit ripple-carry byte counter spread along 800 um of lane 2's
-  channel is the cause; placing the packer's counter and queue together
-  is the lasting remedy, and it was not made.
+- **Release 1.2's margins.** Row 46 meets setup by 0.001 ns in signoff's
+  own timing, and many of its registers meet only through later clocks from
+  the closing stage: lane 2's byte counter bits 22 to 31, every slice queue
+  entry of lane 2, and `sel_row`, `bin_ctx`, `table_data`, `wr_data`,
+  `magnitude` and `product` bits, and `u_lane0.u_sel.sel_row[0]` from the
+  layout rules stage. Those clocks use most of the shift mode's 1.2 ns
+  bound on port register skew (1.072 ns). A 32-bit ripple-carry byte
+  counter spread along 800 um of lane 2's channel is the cause; placing the
+  packer's counter and queue together is the lasting remedy, and it was not
+  made.
 - **Crowded switched region.** Each closing-stage edit reroutes neighbouring
   nets and moved other endpoints by up to 0.15 ns between builds. Lane 1's
   upper clock tree levels stand in a row at y 750 to 815 um, so some leaves
@@ -193,11 +248,12 @@ KLayout, Python 3.11 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make ci` | the lock, design, bench, coverage and mutant checks, the ECO's lock, design and bench checks on its patched copy, `make unit`, the flow through placement, `signoff run --early` and the target check |
 | `make unit` | the model's round trips, the init image against Annex G's tables, and the unit benches |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route` | one stage each, redone only when an input's content changes |
-| `make post-route`, `make close`, `make final` | the post-route rounds, the closing stage, and fill, extraction and GDS |
+| `make post-route`, `make close`, `make rules`, `make final` | the post-route rounds, the closing stage, the layout rules stage, and fill, extraction and GDS |
 | `make views` | the hand-off views of the final database with their manifest |
 | `make eco` | release 1.2: the patched copy (`make eco-src`) through every stage to GDS as the variant `eco`, in `build/incana_ec_eco`; `make eco-synth`, `eco-place` and `eco-route` stop earlier |
 | `make eco-gate`, `make eco-check-targets` | the gate-level checks and the target check on release 1.2's final database |
-| `make signoff` | both releases to GDS, their target checks, the two `signoff run`s side by side, and the gate-level checks of each |
+| `make antenna-strict`, `make eco-antenna-strict` | the strict antenna check of each release's final GDS (`scripts/antenna_strict.py`), which stands in for what signoff's `antenna` check cannot see |
+| `make signoff` | both releases to GDS, their target checks, the two `signoff run`s side by side, the gate-level checks of each, and the strict antenna check of each |
 | `python3 -m model.gen`, `python3 -m model.check` | regenerate the vectors; round-trip every case through the decoder |
 
 The [flow chapter](doc/flow.rst) describes each stage, and `make` rebuilds
