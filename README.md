@@ -92,7 +92,8 @@ The ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run
 at commit 43528c0.
 
 Rows 45 and 46 are the flow of commit 41adf3a. `bash .ci/run` passed on a
-clean clone of 41adf3a (7 passed, 0 failed). With the pending row for
+clean clone of 41adf3a and again on one of 63a8bf7 (7 passed, 0 failed each);
+the commits after 63a8bf7 change documents only. With the pending row for
 `init_word[94]`, `signoff run signoff/incana_ec.toml --only electrical`
 reads the item as open; no whole run of release 1.1 with that row has been
 made.
