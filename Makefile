@@ -16,7 +16,8 @@ VARIANT :=
 VARIANT_DIR := flow/$(BLOCK)/variants/$(VARIANT)
 VARIANT_CLOSE := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/close.tcl))
 VARIANT_CLOCK := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/clock.tcl))
-VARIANT_FILES := $(filter-out $(VARIANT_CLOSE) $(VARIANT_CLOCK),$(if $(VARIANT),$(wildcard $(VARIANT_DIR)/*)))
+VARIANT_RULES := $(if $(VARIANT),$(wildcard $(VARIANT_DIR)/rules_mend.tcl))
+VARIANT_FILES := $(filter-out $(VARIANT_CLOSE) $(VARIANT_CLOCK) $(VARIANT_RULES),$(if $(VARIANT),$(wildcard $(VARIANT_DIR)/*)))
 BUILD := build/$(BLOCK)$(if $(VARIANT),_$(VARIANT))
 DESIGN := $(if $(filter eco,$(VARIANT)),eco/design.json,design.json)
 CONFIG := signoff/$(BLOCK)$(if $(filter eco,$(VARIANT)),_eco).toml
@@ -49,9 +50,10 @@ ROUTED_LIBS := flow/lib/extraction.tcl
 # closing stage's library and named edits only by the closing stage (mk/close.mk)
 POST_ROUTE_LIBS := flow/lib/post_route.tcl flow/$(BLOCK)/eco.tcl
 CLOSE_LIBS := flow/lib/close.tcl $(or $(VARIANT_CLOSE),flow/$(BLOCK)/close.tcl)
-# the layout rules stage's library is read only by that stage (mk/rules.mk)
+# the layout rules stage's libraries and the block's named diodes are read only by that stage (mk/rules.mk)
 RULES_LIBS := flow/lib/rules.tcl
-BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) $(RULES_LIBS) flow/$(BLOCK)/close.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES) $(VARIANT_CLOCK))
+RULES_MEND_FILES := flow/lib/rules_mend.tcl $(or $(VARIANT_RULES),flow/$(BLOCK)/rules_mend.tcl)
+BACKEND_FILES := $(FLOW_FILES) $(filter-out $(FLOW_FILES) $(ROUTED_LIBS) $(POST_ROUTE_LIBS) $(CLOSE_LIBS) $(RULES_LIBS) $(RULES_MEND_FILES) flow/$(BLOCK)/close.tcl flow/$(BLOCK)/rules_mend.tcl,$(wildcard flow/lib/*.tcl flow/$(BLOCK)/*.tcl flow/$(BLOCK)/*.sdc) $(VARIANT_FILES) $(VARIANT_CLOCK))
 ROUTED_FILES := $(BACKEND_FILES) $(ROUTED_LIBS)
 YOSYS_VERSION := $(shell yosys -V)
 OPENROAD_VERSION := $(shell openroad -version)

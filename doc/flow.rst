@@ -1232,16 +1232,29 @@ extraction it crashed as in the closing stage. Three antenna sessions of
 the closing stage (``flow/stages/close.tcl``, ``FLOW_STEP=antennas``,
 ``5_rules_antennas_N.odb``) follow, each a session of its own, since the
 detailed router keeps the names of the cells it has seen and the region
-fix-ups rename diodes that go on the switched side (DRT-0297). The stage
-repairs slew only on the edits session's extraction, before its own later
-routes. ``RULES_STAGE = 0`` leaves the stage out, and the final stage then
-reads the closing stage's database.
+fix-ups rename diodes that go on the switched side (DRT-0297).
+
+Each session's reroutes move neighbouring nets as well, so slew and
+capacitance are repaired once more on the routes that the antenna sessions
+leave. A mend session (``flow/stages/rules_mend.tcl``, ``5_rules_mend.odb``,
+under a stamp of its own) reads the extraction of the last antenna
+session's database and buffers every slew or capacitance violator there, as
+the closing stage's repairs session does. It then puts a diode beside each
+pin that the block names in ``flow/incana_ec/rules_mend.tcl`` (release 1.2's
+variant names none). A named pin takes the nearest gap within 60 um. Where
+the rows are full, up to six neighbours in one row shift along it so that
+the gaps between them join, and the diode goes where they meet
+(``diode_with_room``). Cells on clock tree outputs or non-default rule nets
+never shift. The changed nets are rerouted, and one more antenna session
+(``5_rules_mend_antennas.odb``) follows. ``RULES_STAGE = 0`` leaves the
+whole stage out, and the final stage then reads the closing stage's
+database.
 
 Final stage
 ~~~~~~~~~~~
 
-The final stage reads the layout rules stage's last antenna session's
-database (``5_rules_antennas_3.odb``;
+The final stage reads the layout rules stage's last database
+(``5_rules_mend_antennas.odb``;
 the closing stage's last antenna session's, ``5_close_antennas_3.odb``,
 with ``RULES_STAGE = 0``, or the last post-route round's with
 ``CLOSE_STAGE = 0`` as well) and fills the rows with ``sg13g2_fill_1`` to ``fill_8``
