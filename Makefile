@@ -170,9 +170,11 @@ ci:
 include tests/gate/gate.mk
 include mk/views.mk
 include mk/eco.mk
+include mk/nwell.mk
 
 # release 1.1 and release 1.2's run of the patched RTL. The two sign-off runs go side by side, each in
-# its own folder; the gate-level checks of each netlist and the strict antenna check of each GDS follow
+# its own folder; the gate-level checks of each netlist, and the strict antenna check and the n-well
+# spacing check of each GDS, follow
 SIGNOFF_JOBS := 7
 signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory check-targets TARGET_DB=$(BUILD)/6_final.odb
@@ -185,6 +187,8 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/final.gds eco
 	$(MAKE) --no-print-directory eco-gate
 	$(MAKE) --no-print-directory antenna-strict
 	$(MAKE) --no-print-directory eco-antenna-strict
+	$(MAKE) --no-print-directory nwell-space
+	$(MAKE) --no-print-directory eco-nwell-space
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) build/signoff/$(BLOCK) build/signoff/$(BLOCK).early build/signoff/$(ECO)

@@ -562,6 +562,45 @@ found exactly once. The check is the project's own, and stands in for what
 signoff's ``antenna`` check cannot see (the ``tool:`` row in
 ``signoff/pending``).
 
+N-well spacing check
+--------------------
+
+On a die of over 1 mm2, signoff's ``drc`` runs the kit's ``nwell`` table,
+which holds NW.b1, over the whole chip in a run of its own. That run passes
+a layout with 1.44 um of p-well between the ``VDD`` and ``VDD_EN`` n-wells,
+and runs of the same table on windows of that layout find the fault in some
+windows and not in others. ``make nwell-space`` (release 1.2: ``make
+eco-nwell-space``) therefore measures the rule directly on the final layout,
+over the whole die. ``scripts/supply_nets.py`` runs in OpenROAD's Python and
+writes every placed instance of the final database with its master, origin,
+orientation and the net on its power pins. ``scripts/nwell_space.py`` then
+reads the final GDS in KLayout, matches each instance in the top cell to the
+database instance of the same master and placement, and merges the n-well of
+the instances on each net. The NWell layer is read from the kit's layer table
+and the 1.8 um of NW.b1 from the kit's rule values. Every place where the two
+nets' n-wells are closer than that, touch or overlap is a marker and fails
+the check. ``build/nwell_space/BUILD/summary.txt`` lists the markers with
+their coordinates, the smallest space found between the two nets' n-wells
+and the instances matched on each net.
+
+The check also fails, without judging the layout, on any of these:
+
+- a missing or unreadable GDS or database
+- an instance in the GDS with no database instance of its master at its
+  place, or a database instance missing from the GDS
+- an instance whose power pins are unconnected, or on a net other than
+  ``VDD`` and ``VDD_EN``
+- n-well drawn in the top cell itself, or in a cell that is not a database
+  master
+- a net with no n-well
+
+The check is the project's own and stands in for signoff's whole-chip NW.b1
+(the ``tool:`` row in ``signoff/pending``). ``make eco-nwell-space-gap``
+repeats the case on which it was seen to fail (:doc:`verification`, "Checks
+shown to fail"). It takes release 1.2's closing-stage database through the
+final stage into ``build/nwell_space/incana_ec_eco_gap/`` with the layout
+rules stage left out, and passes only when the check runs and finds markers.
+
 Continuous integration
 ----------------------
 
@@ -1199,7 +1238,8 @@ break where the flow's own checks do not look.
   the dropped sites move to the nearest gap on the always-on side, and fill
   goes only into rows, so none is put there later. The floorplan still cuts
   four sites; the stage makes the fifth, since a floorplan change would
-  rebuild both releases from placement on.
+  rebuild both releases from placement on. ``make nwell-space`` judges the
+  result on the GDS (`N-well spacing check`_).
 - Antennas at the SRAM inputs. The technology LEF gives a macro's input
   pins no gate area, and the macro's own wire behind each pin is not in the
   database, so ``check_antennas``, the router's repair and signoff's

@@ -394,8 +394,8 @@ Checks shown to fail
 
 The checks added for the skid buffers of lanes 1 and 2 and for the table
 macros were each seen to fail once, with the full bench run by the sign-off
-command. The strict antenna check of the layout was seen to fail on a GDS
-that breaks the rule.
+command. The strict antenna check and the n-well spacing check of the
+layout were each seen to fail on a GDS that breaks their rule.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +439,16 @@ that breaks the rule.
      - Fail: 72 markers on 15 gate shapes, the worst 249.4 against 200 on
        Metal3 at an input of lane 2's context SRAM
        (:doc:`../runs/23_layout_rules`, row 44).
+   * - N-well spacing check (``scripts/nwell_space.py``, ``make
+       nwell-space``)
+     - release 1.2's closing-stage database of row 46's build through the
+       final stage without the layout rules stage, so that the rows at the
+       switched region's west edge keep the floorplan's four-site gap
+       (``make eco-nwell-space-gap``)
+     - Fail: 67 markers, each 1.440 um of p-well between a ``VDD`` and a
+       ``VDD_EN`` n-well, at x 802.800 to 804.240 um and y 47.110 to
+       1,003.730 um. The final layouts of rows 45 and 46 pass, with 1.920 um
+       at the least and all of their 183,616 and 182,921 instances matched.
 
 Runs
 ~~~~
