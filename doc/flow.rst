@@ -72,7 +72,7 @@ Stages
    * - ``make views``
      - ``views/``
      - ``flow/stages/views.tcl``, ``mk/views.mk``, ``scripts/manifest.py``
-     - hand-off views of the signed-off database and their manifest
+     - hand-off views of the final database and their manifest
    * - ``make signoff``
      - ``build/signoff/incana_ec/``
      - ``signoff/incana_ec.toml``
@@ -475,8 +475,8 @@ the implementation.
      - the lockup latches
    * - ``[decks]``
      - ``extra_rules = true``: the ``drc`` check runs the kit's extra rules
-       (``sg13g2_maximal.drc``) as well, which a block of over 10,000 cells
-       otherwise gets only at a release; NW.b1 is one of them
+       (``sg13g2_maximal.drc``) as well. A ``--release`` run of a block of
+       over 10,000 cells leaves them out all the same.
 
 ``signoff/pending`` holds a row for every check that cannot pass yet, with its
 reason. Rows with a key of the form ``targets.ITEM`` belong to the target

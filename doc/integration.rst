@@ -23,10 +23,13 @@ The repository holds two layouts of the same RTL (commit e474ab2, frozen).
   (flow commit 8dc6fc5, release 1.0) to ``SIGNOFF PASS``. Since a clean
   checkout did not rebuild release 1.0, the flow now mirrors cells in a
   fixed order, and the closing stage's third build on that repeatable chain
-  (flow commit 99a56f5, release 1.1, :doc:`../runs/18_repeatable_chain`,
-  :doc:`release_notes`) is signed off. The hand-off views are made from
-  release 1.1's final database by ``make views``. Floorplan, pins, taps and
-  port budgets are the same in both releases.
+  (flow commit 99a56f5, row 33, :doc:`../runs/18_repeatable_chain`,
+  :doc:`release_notes`) was signed off as release 1.1. The flow has since
+  gained the layout rules stage (:doc:`flow`, "Layout rules stage"), and
+  ``make views`` makes the hand-off views from the final database that the
+  present flow builds. The sign-off state of each release's layout is given
+  in the project README, "Release". Floorplan, pins, taps and port budgets
+  are the same in both releases.
 
 The outline, the supply taps, the port budgets, the registers and the power
 sequence are the same for both. The pin positions below are those of the
@@ -488,8 +491,9 @@ gate-level scan check tests shift only, not capture (:doc:`verification`,
 Known weaknesses
 ----------------
 
-The block is signed off (``SIGNOFF PASS``, release 1.1, :doc:`release_notes`)
-and ``signoff/pending`` is empty. The weaknesses below are those of the review
+The sign-off state of each release's layout is given in the project README,
+"Release", and ``signoff/pending`` lists the checks that are open. The
+weaknesses below are those of the review
 table (:doc:`design_review`) and the project README's "Closed and open" and
 "Known weaknesses" paragraphs.
 
@@ -516,8 +520,9 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
        a later count belongs to; it sees only the sticky ``SLICESn[31]``.
        Release 1.2's ECO adds a slice number to each entry (DR-28 to DR-31).
    * - timing margins (release 1.1)
-     - The signed-off build passes with thin margins: setup +0.040 ns in func
-       and +0.047 ns in iso at the slow corner; hold +0.010 ns in every mode
+     - Row 33, signed off as release 1.1, passed with thin margins: setup
+       +0.040 ns in func and +0.047 ns in iso at the slow corner; hold
+       +0.010 ns in every mode
        at the fast corner (into SRAM ``u_lane0.u_nbr.u_ram.u_macro`` from
        ``u_lane0.u_ctxsel.mb_class[1]``; the next endpoint at +0.045 ns); clk_core's port
        registers within 0.491 ns of their mean against 0.5 ns in func at the

@@ -15,16 +15,19 @@ through a layout rules stage after the closing stage
 (:doc:`../runs/23_layout_rules`, rows 44 to 46; :doc:`flow`, "Layout rules
 stage"). Neither release's RTL changes.
 
-- Release 1.1's layout through the stage (row 45) is not signed off:
-  ``SIGNOFF FAIL incana_ec: 28 passed; failed: electrical``, one net
-  (``init_word[94]``) at 2.599 ns of slew against 2.507 ns. DRC with the
-  extra rules, LVS and slack (setup +0.029 ns, hold +0.030 ns) pass, and so
-  do its gate-level checks and target check. The strict antenna check fails
-  on two inputs, at 202.5 and 200.1 against 200. Row 33's layout, the one
+- Release 1.1's layout through the stage (row 45) gave ``SIGNOFF FAIL
+  incana_ec: 28 passed; failed: electrical``, one net (``init_word[94]``)
+  at 2.599 ns of slew against 2.507 ns. DRC with the extra rules, LVS and
+  slack (setup +0.029 ns, hold +0.030 ns) passed, and so did its gate-level
+  checks and target check. The strict antenna check failed on two inputs,
+  at 202.5 and 200.1 against 200. Row 33's layout, the one
   first signed off as release 1.1, breaks NW.b1 and the antenna rule.
 - Release 1.2's layout through the stage (row 46): ``SIGNOFF PASS
   incana_ec-eco: 30 passed``, setup +0.001 ns and hold +0.049 ns, with its
   gate-level checks, target check and strict antenna check passing.
+
+The sign-off state of each release's layout is given in the project README,
+"Release".
 
 Release 1.2 (in progress)
 -------------------------
@@ -48,8 +51,9 @@ DR-31). The same patch mends six defects of that design:
   through ``core_run``, so nothing that feeds a table pin flop changes between
   clock edges.
 
-Release 1.1's RTL, testbench, design file and flow stay as they are, so
-``make`` still rebuilds it. Release 1.2's RTL and testbench changes are
+Release 1.1's RTL, testbench and design file stay as they are. Its flow
+gained the layout rules stage (row 45), so ``make`` no longer rebuilds the
+released layout of row 33. Release 1.2's RTL and testbench changes are
 ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src`` applies to a
 copy under ``build/incana_ec_eco/src``; ``eco/design.json`` names the patched
 copy. Its layout is a run of that copy through every stage, the flow variant
@@ -68,11 +72,14 @@ lane 1's context-selector adder whole. The run of the patched RTL
 edits (row 38), on lane 2's byte counter and slice queue. The closing
 stage's named edits of rows 39 to 43 remove the detours of those paths
 through buffers beside the isolation clamps, move two carry chains, and
-give later clocks where the launch has time to spare. Row 43 is signed off
-(SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels, faults, record), and its gate-level checks and target check pass. It is
-not released yet: the patches have not been folded into the RTL, and a
-driver of release 1.1 must keep reading only bit 31 of an empty
-``SLICE_BYTESn``.
+give later clocks where the launch has time to spare. Row 43 gave
+``SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels,
+faults, record``, and its gate-level checks and target check passed, but its
+layout breaks NW.b1 as row 33's does. The layout rules stage mends that, and
+``make eco`` builds release 1.2 through it (row 46, "Layout rules (both
+releases)" above). Release 1.2 is not released yet: the patches have not
+been folded into the RTL, and a driver of release 1.1 must keep reading only
+bit 31 of an empty ``SLICE_BYTESn``.
 
 Wall time on this host, 15 cores, for release 1.2's run (row 38) from its
 placement, from its logs' times: clock tree about 19 min, global route 30,
@@ -99,9 +106,17 @@ replaces release 1.0, which a clean checkout did not rebuild.
 Sign-off
 ~~~~~~~~
 
-- ``signoff run signoff/incana_ec.toml`` on it: ``SIGNOFF PASS incana_ec: 30
-  passed; not applicable: frozen, rebuilt, levels, faults``, with
-  ``signoff/pending`` empty (excerpt ``runs/18_signoff.txt``).
+The runs below were made on row 33's final database. Row 33's layout breaks
+NW.b1 at the switched region's west edge and the antenna rule at SRAM
+inputs, which these runs did not judge (see "Layout rules (both releases)"
+above). Release 1.1's flow has since gained the layout rules stage, so
+``make`` no longer builds row 33. A checkout of commit 4f8d071 rebuilt it
+byte for byte (row 44). The sign-off state of each release's layout is given
+in the project README, "Release".
+
+- ``signoff run signoff/incana_ec.toml`` on it gave ``SIGNOFF PASS
+  incana_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+  with ``signoff/pending`` then empty (excerpt ``runs/18_signoff.txt``).
 - ``signoff run signoff/incana_ec.toml --release`` on the same build, the
   release bars with nothing open: ``SIGNOFF PASS``, release flag set (excerpt
   ``runs/18_signoff_release.txt``). Its DRC ran without the kit's extra rules
@@ -116,7 +131,8 @@ Sign-off
 Figures
 ~~~~~~~
 
-At 137 MHz (7.3 ns), slow corner unless named: setup +0.040 ns (func) and
+Row 33's figures at 137 MHz (7.3 ns), slow corner unless named: setup
++0.040 ns (func) and
 +0.047 ns (iso), hold +0.010 ns in every mode at the fast corner, every clock
 pin at 144.8 ps or less at the typical corner, clk_core port registers within
 0.491 ns of their mean (0.926 ns of 1.2 ns in shift), power 66.64 mW over the

@@ -31,15 +31,15 @@ n-well 0.24 um past each side of the cell (every cell of
 ``sg13g2_stdcell.gds`` read: the fill cells, ``inv_1``, ``buf_8``,
 ``antennanp``, ``dfrbp_1``, ``sdfbbp_1`` and others), so the last always-on
 cell's n-well ended at 802.80 um and the first switched cell's began at
-804.24 um: 1.44 um of p-well. The kit's ``nwell`` table (``run_drc.py
---table=nwell``, with its extra rules) on a window of release 1.1's final GDS
-cut at x 790 to 820 um and y 40 to 1,010 um gave 48 NW.b1 markers, each
-between 802.80 and 804.24 um. Release 1.2's floorplan is release 1.1's with
-a soft blockage inside the region, so its rows at the edge are the same;
-its GDS was not cut and checked. signoff's ``drc`` check had run only the
-kit's main rules: for a block of over 10,000 cells it leaves the extra rules
-(``sg13g2_maximal.drc``), NW.b1 among them, to a release unless
-``[decks] extra_rules`` is set, and the configuration did not set it.
+804.24 um: 1.44 um of p-well. The kit's ``nwell`` table of its main deck
+(``run_drc.py --table=nwell``, which runs no extra rules) on a window of
+release 1.1's final GDS cut at x 790 to 820 um and y 40 to 1,010 um gave 48
+NW.b1 markers, each between 802.80 and 804.24 um. Release 1.2's floorplan is
+release 1.1's with a soft blockage inside the region, so its rows at the
+edge are the same; its GDS was not cut and checked. signoff's ``drc`` check
+runs NW.b1 with the kit's main deck over the whole die, and it gave no
+marker at the edge on row 33 or row 43. The kit's extra rules
+(``sg13g2_maximal.drc``) hold no NW.b1.
 
 Antennas
 ~~~~~~~~

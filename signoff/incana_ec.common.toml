@@ -31,9 +31,8 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
-# layout decks: the kit's extra rules too (sg13g2_maximal.drc), which a block of over 10,000 cells
-# otherwise runs only at a release; among them is NW.b1, the p-well between n-wells on different
-# supplies, which the region's edge must meet
+# layout decks: the kit's extra rules too (sg13g2_maximal.drc)
+# a --release run of over 10,000 cells still leaves them out
 [decks]
 extra_rules = true
 

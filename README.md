@@ -19,9 +19,11 @@ n-wells stand 1.44 um apart, and NW.b1 wants 1.8 um of p-well between
 n-wells on different nets. Row 33 also breaks the antenna rule on nets into
 SRAM inputs: the cumulative ratio reaches 249.4 against 200 (lane 2's
 context SRAM), counting the SRAM's own wire behind the pin; row 43's GDS
-was not put through that check. signoff's `drc`
-had left out the kit's extra rules, which hold NW.b1, and its `antenna`
-check reads the database, in which SRAM pins have no gate area. The
+was not put through that check. NW.b1 is a rule of the kit's main deck
+(table `nwell`), which signoff's `drc` runs over the whole die, and on these
+layouts it gave no marker at the region's edge. The kit's extra rules
+(`sg13g2_maximal.drc`) hold no NW.b1. signoff's `antenna` check reads the
+database, in which SRAM pins have no gate area. The
 configuration now runs the extra rules (`[decks] extra_rules = true`), the
 project's strict antenna check (`make antenna-strict`,
 `make eco-antenna-strict`) judges the GDS, and a layout rules stage after
@@ -142,8 +144,10 @@ Closed:
 - The flow from RTL to GDS with the post-route, closing and layout rules
   stages, the hand-off views (`make views`) and a chain that repeats from a
   clean checkout (row 44 rebuilt row 33 byte for byte on this host).
-- NW.b1 at the switched region's west edge in both releases: the kit's extra
-  rules now run in signoff's `drc`, and pass on rows 45 and 46.
+- NW.b1 at the switched region's west edge in both releases. The layout
+  rules stage takes one site off each always-on row that ends at the edge,
+  so the n-wells stand 1.92 um apart, and the kit's `nwell` table gives no
+  marker on a window of row 45's GDS at the edge.
 
 Open:
 
