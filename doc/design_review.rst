@@ -7,7 +7,9 @@ severity, the fix that the plan now carries, and the test or run that covers
 it in this repository. The state column says whether that test or run has
 passed, and on which commit. Findings DR-27 to DR-31 concern release 1.1's
 slice-count reads and the slice number that release 1.2 adds. Their fixes
-belong to release 1.2's ECO, whose first build is not signed off, so they are open.
+belong to release 1.2, whose layout is signed off (row 48,
+:doc:`../runs/24_mend_session`) but which is not yet released, so they stay open
+until it is.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +338,7 @@ belong to release 1.2's ECO, whose first build is not signed off, so they are op
      - medium
      - the ECO gates bits 30:0 of that read with ``sq_valid``
      - the ECO's testbench compares every empty read as a whole word
-     - open: the ECO's testbench passes on the patched RTL and fails on the released one (empty reads with stale bits in four runs); the ECO's first build is not signed off (runs/19). Release 1.1 deviates from the
+     - open: the ECO's testbench passes on the patched RTL and fails on the released one (empty reads with stale bits in four runs); release 1.2's layout (row 48) passes ``bench`` and is signed off; release 1.2 is not yet made. Release 1.1 deviates from the
        specification here (README, integration notes)
    * - DR-28
      - the slice number carried in the released queue entries (``sq_queue``,
@@ -353,7 +355,7 @@ belong to release 1.2's ECO, whose first build is not signed off, so they are op
        same one
      - the ECO's ``[frozen]`` check and equivalence; the isolation run with
        the new outputs forced unknown
-     - open: the ECO's first build passes ``[frozen]`` (0 cells moved) and ``equiv``, and the isolation run forces the 14 new outputs (runs/19); not signed off
+     - open: the ECO's first build passes ``[frozen]`` (0 cells moved) and ``equiv``, and the isolation run forces the 14 new outputs (runs/19); release 1.2's layout (row 48) passes ``frozen`` and ``equiv`` and is signed off; release 1.2 is not yet made
    * - DR-29
      - a number taken beside the count register (``cnt_slices`` at the push)
        is one low, since the count is incremented in the same cycle
@@ -362,7 +364,7 @@ belong to release 1.2's ECO, whose first build is not signed off, so they are op
        ``SLICESn[15:0]`` count that includes the slice
      - the ECO testbench's number check against the model on every entry;
        the first slice after each reset is number 1
-     - open: the ECO's testbench passes on the patched RTL and fails on the released one in all ten runs (slice number 0, expected 1); not signed off
+     - open: the ECO's testbench passes on the patched RTL and fails on the released one in all ten runs (slice number 0, expected 1); release 1.2's layout (row 48) is signed off; release 1.2 is not yet made
    * - DR-30
      - without numbering rules a driver cannot tell a lost count from a
        numbering that started again, nor whether it can read every count
@@ -378,7 +380,7 @@ belong to release 1.2's ECO, whose first build is not signed off, so they are op
        with entries unread
      - the ECO testbench's gap-after-overflow, AHB-reset-during-held-read
        and per-reset first-slice tests
-     - open: the ECO's testbench passes (gap after overflow, abandoned read, first slice after each reset); not signed off
+     - open: the ECO's testbench passes (gap after overflow, abandoned read, first slice after each reset); release 1.2's layout (row 48) is signed off; release 1.2 is not yet made
    * - DR-31
      - with the released design file, the ECO's ``rtl`` sign-off check
        compares its netlist with the released RTL and fails at the read
@@ -387,4 +389,4 @@ belong to release 1.2's ECO, whose first build is not signed off, so they are op
      - a design file of the ECO's own names the patched RTL and testbench
      - the ``rtl``, ``equiv`` and ``bench`` checks of the ECO's sign-off
        configuration
-     - open: the ECO's ``rtl``, ``equiv`` and ``bench`` checks pass on its first build (runs/19); not signed off
+     - open: the ECO's ``rtl``, ``equiv`` and ``bench`` checks pass on its first build (runs/19) and on release 1.2's layout (row 48), which is signed off; release 1.2 is not yet made

@@ -600,6 +600,8 @@ repeats the case on which it was seen to fail (:doc:`verification`, "Checks
 shown to fail"). It takes release 1.2's closing-stage database through the
 final stage into ``build/nwell_space/incana_ec_eco_gap/`` with the layout
 rules stage left out, and passes only when the check runs and finds markers.
+``make nwell-space-gap`` does the same for release 1.1, into
+``build/nwell_space/incana_ec_gap/``; that layout is row 33's.
 
 Continuous integration
 ----------------------

@@ -34,8 +34,8 @@ The repository holds two layouts of the same RTL (commit e474ab2, frozen).
 The outline, the supply taps, the port budgets, the registers and the power
 sequence are the same for both. The pin positions below are those of the
 current flow. Sign-off figures are from the fourth ECO round unless a row
-names another run; the signed-off build's figures are given beside them where
-recorded.
+names another run; release 1.1's figures (row 47, :doc:`../runs/24_mend_session`)
+are given beside them where recorded.
 
 Outline and notch
 -----------------
@@ -520,24 +520,24 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
        a later count belongs to; it sees only the sticky ``SLICESn[31]``.
        Release 1.2's ECO adds a slice number to each entry (DR-28 to DR-31).
    * - timing margins (release 1.1)
-     - Row 33, signed off as release 1.1, passed with thin margins: setup
-       +0.040 ns in func and +0.047 ns in iso at the slow corner; hold
-       +0.010 ns in every mode
-       at the fast corner (into SRAM ``u_lane0.u_nbr.u_ram.u_macro`` from
-       ``u_lane0.u_ctxsel.mb_class[1]``; the next endpoint at +0.045 ns); clk_core's port
-       registers within 0.491 ns of their mean against 0.5 ns in func at the
-       slow corner (``u_lane0.u_ofifo.bs_data[10]`` at 2.694 ns against a
-       mean of 2.203 ns), so the parent's port budgets have 9 ps of that
-       spread left; the slew at ``u_init.u_tab0.u_macro/A_DIN[44]`` at
-       0.5943 ns against 0.5952 ns and the load of ``u_init.g40/Y`` at
-       296.9 fF against 300 fF, both at the slow corner; the worst clock pin
-       at 144.8 ps against 150 ps. Lane 1's binarizer into its context
+     - Row 47, release 1.1's layout, passes with thin margins: setup
+       +0.027 ns in func and +0.038 ns in iso at the slow corner; hold
+       +0.030 ns in every mode at the fast corner (into SRAM
+       ``u_lane0.u_nbr.u_ram.u_macro`` from
+       ``u_lane0.u_ctxsel.mb_class[1]``); clk_core's port registers within
+       0.496 ns of their mean against 0.5 ns in func at the slow corner
+       (``u_lane0.u_ofifo.bs_data[10]`` at 2.704 ns against a mean of
+       2.209 ns), so the parent's port budgets have 4 ps of that spread
+       left; the slew at ``u_sw/u_lane2.u_nbr.u_ram.u_macro/A_DIN[13]`` at
+       0.5913 ns against 0.5952 ns and the load of ``u_init.g40/Y`` at
+       295.5 fF against 300 fF, both at the slow corner; the worst clock pin
+       at 146.3 ps against 150 ps. Lane 1's binarizer into its context
        selector is met through later capture clocks on ``bin_ctx``
-       (:doc:`../runs/18_repeatable_chain`).
+       (:doc:`../runs/24_mend_session`).
    * - DR-21, DR-22, DR-25, DR-26
      - Closed at the signed-off builds: no clock pin over 150 ps (worst
-       144.8 ps in release 1.1), the port registers within 0.5 ns of their
-       mean in every mode (0.926 ns of 1.2 ns in shift), the ``pwr_iso_en``
+       146.3 ps in release 1.1, row 47), the port registers within 0.5 ns of
+       their mean in every mode (0.875 ns of 1.2 ns in shift), the ``pwr_iso_en``
        bound and hold met, 0 antenna nets. The closing stage has no setup
        repair, since OpenROAD's crashed in it; its setup edits are named for
        the chain that they were read off.
@@ -554,8 +554,8 @@ table (:doc:`design_review`) and the project README's "Closed and open" and
      - Post-route and closing-stage sessions time changed nets on placement
        estimates until the next extraction; database edits stop the resizer
        in the same session (EST-0104); antenna repair on global routes stops
-       on a renamed cell (DRT-9419). 6,347 tie cells; 59,538 placed cells in
-       release 1.1's build (59,984 in release 1.0's), fill not counted,
+       on a renamed cell (DRT-9419). 6,347 tie cells; 60,375 placed cells in
+       release 1.1's layout (row 47), fill not counted,
        against 32,000 planned (ceiling 64,000). DRC is clean, but density was
        not checked.
        The gate-level runs have no delays, and the isolation run codes lane 0

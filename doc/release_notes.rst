@@ -9,22 +9,24 @@ the switched region's west edge, where ``VDD``'s and ``VDD_EN``'s n-wells
 stand 1.44 um apart against 1.8 um, which their sign-off runs did not
 judge. Row 33 also breaks the antenna rule on nets into SRAM inputs, where
 the SRAM's own wire behind the pin counts (up to 249.4 against 200); row
-43's GDS was not put through that check. The sign-off configuration now runs the kit's extra rules, the
-project's strict antenna check judges each GDS, and both releases are built
-through a layout rules stage after the closing stage
-(:doc:`../runs/23_layout_rules`, rows 44 to 46; :doc:`flow`, "Layout rules
-stage"). Neither release's RTL changes.
+43's GDS was not put through that check. signoff's ``drc`` and ``antenna``
+checks pass row 33's layout, so the project's n-well spacing check and
+strict antenna check judge each GDS in their place (``signoff/pending``,
+rows that start with 'tool:'). Both releases are built through a layout
+rules stage after the closing stage, whose mend session repairs slew once
+more after its antenna sessions and puts diodes beside named pins
+(:doc:`../runs/23_layout_rules` and :doc:`../runs/24_mend_session`, rows 44
+to 48; :doc:`flow`, "Layout rules stage"). Neither release's RTL changes.
 
-- Release 1.1's layout through the stage (row 45) gave ``SIGNOFF FAIL
-  incana_ec: 28 passed; failed: electrical``, one net (``init_word[94]``)
-  at 2.599 ns of slew against 2.507 ns. DRC with the extra rules, LVS and
-  slack (setup +0.029 ns, hold +0.030 ns) passed, and so did its gate-level
-  checks and target check. The strict antenna check failed on two inputs,
-  at 202.5 and 200.1 against 200. Row 33's layout, the one
-  first signed off as release 1.1, breaks NW.b1 and the antenna rule.
-- Release 1.2's layout through the stage (row 46): ``SIGNOFF PASS
+- Release 1.1's layout through the stage (row 47): ``SIGNOFF PASS
+  incana_ec: 29 passed``, setup +0.027 ns and hold +0.030 ns, no pin over
+  the slew limit; its gate-level checks, target check, strict antenna check
+  and n-well spacing check pass. It replaces row 33.
+- Release 1.2's layout through the stage (row 48, row 46's layout byte for
+  byte): ``SIGNOFF PASS
   incana_ec-eco: 30 passed``, setup +0.001 ns and hold +0.049 ns, with its
-  gate-level checks, target check and strict antenna check passing.
+  gate-level checks, target check, strict antenna check and n-well spacing
+  check passing.
 
 The sign-off state of each release's layout is given in the project README,
 "Release".
@@ -52,8 +54,8 @@ DR-31). The same patch mends six defects of that design:
   clock edges.
 
 Release 1.1's RTL, testbench and design file stay as they are. Its flow
-gained the layout rules stage (row 45), so ``make`` no longer rebuilds the
-released layout of row 33. Release 1.2's RTL and testbench changes are
+gained the layout rules stage (rows 45 and 47), so ``make`` builds row 47
+and no longer row 33, the layout first released. Release 1.2's RTL and testbench changes are
 ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src`` applies to a
 copy under ``build/incana_ec_eco/src``; ``eco/design.json`` names the patched
 copy. Its layout is a run of that copy through every stage, the flow variant
@@ -76,8 +78,8 @@ give later clocks where the launch has time to spare. Row 43 gave
 ``SIGNOFF PASS incana_ec-eco: 30 passed; not applicable: rebuilt, levels,
 faults, record``, and its gate-level checks and target check passed, but its
 layout breaks NW.b1 as row 33's does. The layout rules stage mends that, and
-``make eco`` builds release 1.2 through it (row 46, "Layout rules (both
-releases)" above). Release 1.2 is not released yet: the patches have not
+``make eco`` builds release 1.2 through it (rows 46 and 48, "Layout rules
+(both releases)" above). Release 1.2 is not released yet: the patches have not
 been folded into the RTL, and a driver of release 1.1 must keep reading only
 bit 31 of an empty ``SLICE_BYTESn``.
 
@@ -97,14 +99,23 @@ run.
 Release 1.1
 -----------
 
-Release 1.1 of ``incana_ec`` is the closing stage's third build on the
-repeatable chain: RTL of commit e474ab2, flow of commit 99a56f5, built by
-``make`` with four threads up to placement and eight from the clock tree on
-(row 33 of ``runs/runs.rst``, :doc:`../runs/18_repeatable_chain`). It
-replaces release 1.0, which a clean checkout did not rebuild.
+Release 1.1 of ``incana_ec`` is the RTL of commit e474ab2. Its layout was
+first the closing stage's third build on the repeatable chain, the flow of
+commit 99a56f5 built by ``make`` with four threads up to placement and eight
+from the clock tree on (row 33 of ``runs/runs.rst``,
+:doc:`../runs/18_repeatable_chain`). Row 47, the flow of commit 866559b
+with the layout rules stage, replaces that layout ("Layout rules (both
+releases)" above). Release 1.1 replaces release 1.0, which a clean checkout
+did not rebuild.
 
 Sign-off
 ~~~~~~~~
+
+Row 47's whole sign-off run gave ``SIGNOFF PASS incana_ec: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` (excerpt
+``runs/24_signoff_release_1_1.txt``), and its gate-level checks, target
+check, strict antenna check and n-well spacing check pass. The release bars
+(``--release``) and ``make views`` have not been run on row 47.
 
 The runs below were made on row 33's final database. Row 33's layout breaks
 NW.b1 at the switched region's west edge and the antenna rule at SRAM
@@ -139,8 +150,11 @@ pin at 144.8 ps or less at the typical corner, clk_core port registers within
 coding window at the typical corner, static IR drop 0.289% (VDD), 0.176%
 (VDD_EN) and 0.339% (VSS) against 1.6% each, 0 antenna nets, DRC and LVS
 clean, bin rate 99.76% on the slowest lane, 59,538 placed cells and
-1,007,329 um2 of cell area. The README's results table gives each
-requirement beside its figure.
+1,007,329 um2 of cell area. Row 47's figures are in the README's results
+table, which gives each requirement beside its figure: setup +0.027 ns
+(func) and +0.038 ns (iso), hold +0.030 ns, 146.3 ps, 0.496 ns (0.875 ns in
+shift), 66.75 mW, IR drop 0.286%, 0.176% and 0.337%, 60,375 placed cells
+and 1,012,098 um2.
 
 What changed since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

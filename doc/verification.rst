@@ -438,7 +438,8 @@ layout were each seen to fail on a GDS that breaks their rule.
        before the layout rules stage
      - Fail: 72 markers on 15 gate shapes, the worst 249.4 against 200 on
        Metal3 at an input of lane 2's context SRAM
-       (:doc:`../runs/23_layout_rules`, row 44).
+       (:doc:`../runs/23_layout_rules`, row 44). The final GDS of rows 47
+       and 48 pass with no marker (:doc:`../runs/24_mend_session`).
    * - N-well spacing check (``scripts/nwell_space.py``, ``make
        nwell-space``)
      - release 1.2's closing-stage database of row 46's build through the
@@ -447,8 +448,11 @@ layout were each seen to fail on a GDS that breaks their rule.
        (``make eco-nwell-space-gap``)
      - Fail: 67 markers, each 1.440 um of p-well between a ``VDD`` and a
        ``VDD_EN`` n-well, at x 802.800 to 804.240 um and y 47.110 to
-       1,003.730 um. The final layouts of rows 45 and 46 pass, with 1.920 um
-       at the least and all of their 183,616 and 182,921 instances matched.
+       1,003.730 um. Release 1.1's closing-stage database through the same
+       final stage (``make nwell-space-gap``, row 33's layout byte for byte)
+       gives the same 67. The final layouts of rows 47 and 48 pass, with
+       1.920 um at the least and all of their 183,611 and 182,921 instances
+       matched (:doc:`../runs/24_mend_session`).
 
 Runs
 ~~~~

@@ -491,3 +491,23 @@ columns stay empty until routing. Each run has its own record in this folder.
      - 0
      - 1,041,112
      - :doc:`23_layout_rules`, ``23_signoff_release_1_2.txt``
+   * - 47 release 1.1 with the layout rules stage's mend session
+     - RTL e474ab2; flow 866559b
+     - final stage; whole sign-off run with --record: SIGNOFF PASS, 29 passed; slew 0 pins over (worst 0.5913 against 0.5952); DRC with the kit's extra rules clean; strict antenna check passes; n-well spacing check passes (1.920 um); gate-level checks pass, targets 15 of 15
+     - +0.027
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 1,012,098
+     - :doc:`24_mend_session`, ``24_signoff_release_1_1.txt``
+   * - 48 release 1.2 with the layout rules stage's mend session
+     - e474ab2 RTL with eco/rtl.patch of d8e7af2; flow 866559b
+     - final stage; DEF and netlist byte-identical to row 46 (the mend session changes no net); whole sign-off run with --record: SIGNOFF PASS, 30 passed (record not applicable); strict antenna check and n-well spacing check pass; make eco-gate passes, targets 15 of 15
+     - +0.001
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 1,041,112
+     - :doc:`24_mend_session`, ``24_signoff_release_1_2.txt``

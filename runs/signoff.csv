@@ -2,7 +2,7 @@ name,figure,value
 incana_ec,bench_bin_rate_pct,99.76
 incana_ec,bench_workload_end_ns,402957
 incana_ec,bench_workload_start_ns,115587
-incana_ec,cell_area_um2,1.01206e+06
+incana_ec,cell_area_um2,1.0121e+06
 incana_ec,core_area_um2,4.7195e+06
 incana_ec,die_area_um2,4.85333e+06
 incana_ec,excepted_endpoints,924
@@ -11,10 +11,10 @@ incana_ec,hold_slack_ns,0.030118
 incana_ec,max_delays_ns,7.3
 incana_ec,period_ns,7.3
 incana_ec,power_mw,66.7503
-incana_ec,setup_slack_ns,0.028998
+incana_ec,setup_slack_ns,0.02748
 incana_ec,synth_cells,51380
 incana_ec,timed_endpoints,49375
-incana_ec,wire_length_um,3.95343e+06
+incana_ec,wire_length_um,3.95336e+06
 incana_ec-eco,bench_bin_rate_pct,99.76
 incana_ec-eco,bench_workload_end_ns,402957
 incana_ec-eco,bench_workload_start_ns,115587
