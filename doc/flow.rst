@@ -602,6 +602,9 @@ final stage into ``build/nwell_space/incana_ec_eco_gap/`` with the layout
 rules stage left out, and passes only when the check runs and finds markers.
 ``make nwell-space-gap`` does the same for release 1.1, into
 ``build/nwell_space/incana_ec_gap/``; that layout is row 33's.
+``scripts/gds_window.py`` cuts a window of a GDS into a flat GDS of its own,
+so that the kit's ``run_drc.py`` can run every table on a small area, such
+as the region's edge; ``make`` does not run it.
 
 Continuous integration
 ----------------------

@@ -143,6 +143,38 @@ eco-check-targets``: 15 of 15; ``make eco-gate``: all seven gate-level runs pass
 shift cycles, isolation, four-state on the RTL and at gate level, power
 cycle, ``split-sim``).
 
+The kit's decks on a window at the edge
+---------------------------------------
+
+``scripts/gds_window.py`` cut x 790 to 820 um and y 40 to 1,010 um, the
+switched region's west edge, out of each final GDS, flat, and the kit's
+``run_drc.py --mp=4 --no_density`` ran every table of its main deck and its
+extra rules (``sg13g2_maximal.drc``) on each window, about 64 s each. The
+cut leaves shapes open at the window's edges, so every run marks widths and
+spaces there (3,940 to 4,266 markers); only markers more than 2 um inside
+the window are read as findings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - NW.b1
+     - Other markers more than 2 um inside
+   * - row 47 (release 1.1)
+     - 0
+     - 4 ``metal1_pin_Offgrid``, the corners of one Metal1 pin shape at x
+       814.111 to 814.711 um and y 657.3 to 657.9 um, inside the kit's SRAM ``u_sw/u_lane1.u_nbr.u_ram.u_macro``
+       (placed at 812.64, 623.70 um), which signoff's ``drc`` takes as a
+       black box
+   * - row 48 (release 1.2)
+     - 0
+     - the same 4
+   * - row 33's layout (``make nwell-space-gap``)
+     - 48
+     - the same 4
+
+This was run by hand on the three windows; ``make`` does not run it.
+
 signoff's tool rows tried again
 -------------------------------
 
