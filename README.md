@@ -102,7 +102,8 @@ at commit 43528c0.
 Rows 47 and 48 are the flow of commit 866559b, built from empty build
 folders at commit 0132087, whose flow is the same. `bash .ci/run` passed on a
 clean clone of 63961ae (7 passed, 0 failed), the commit of rows 47 and 48's
-records; the commits after it change documents only.
+records; the commits after it change documents and add
+`scripts/gds_window.py`, which neither `make` nor CI runs.
 
 ## Targets and results
 
