@@ -175,6 +175,8 @@ Open:
 - Release 1.2 is not yet released: its RTL and testbench live as patches
   in `eco/`, and no clean-checkout `make signoff` of both releases has been
   run.
+- The release bars (`signoff run --release`) and `make views` have not been
+  run on row 47, release 1.1's present layout; they ran on row 33.
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
