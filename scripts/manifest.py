@@ -28,15 +28,24 @@ def git(*arguments):
     return result.stdout
 
 
+# the modes of a configuration and of the files that it includes (paths from the project's root), in order
+def modes(path, seen=()):
+    if path in seen:
+        sys.exit(f'manifest: {path} includes itself')
+    with open(path, 'rb') as handle:
+        config = tomllib.load(handle)
+    found = []
+    for included in config.get('include', []):
+        found += modes(included, seen + (path,))
+    return found + config.get('mode', [])
+
+
 # the constraint files of a mode, as sign-off reads them
 def sdc(arguments):
-    with open(arguments.config, 'rb') as handle:
-        config = tomllib.load(handle)
-    for mode in config.get('mode', []):
-        if mode.get('name') == arguments.mode:
-            print(' '.join(mode.get('sdc', [])))
-            return
-    sys.exit(f'manifest: no mode {arguments.mode} in {arguments.config}')
+    found = [mode for mode in modes(arguments.config) if mode.get('name') == arguments.mode]
+    if len(found) != 1:
+        sys.exit(f'manifest: {len(found)} modes {arguments.mode} in {arguments.config} and its includes, not one')
+    print(' '.join(found[0].get('sdc', [])))
 
 
 # a view that a reader takes for another file is worse than none, so each one's start is checked
