@@ -599,9 +599,7 @@ checks a release folder against its manifest (:doc:`flow`, "Hand-off views").
 The manifest is written only when every view exists, the copies match their
 sources, and the database, GDS and constraint files are the ones the sign-off
 report names. A release of a build that is not signed off therefore carries
-its ``FAIL`` verdict and open checks. The only recorded views run is the
-second full pass's, whose six sessions (func and iso at three corners) ran
-(:doc:`../runs/09_second_full_pass`). That run used the earlier views script,
-which wrote no shift-mode constraints and no manifest. No views of the fourth
-ECO round or of the sixth pass are recorded, so this chapter gives no figure
-from the views themselves.
+its ``FAIL`` verdict and open checks. ``make views`` on row 47, release
+1.1's present layout (:doc:`../runs/24_mend_session`), wrote the 16 files
+above, and its manifest check passed with the sign-off verdict PASS
+recorded. This chapter gives no figure from the views themselves.

@@ -114,8 +114,9 @@ Sign-off
 Row 47's whole sign-off run gave ``SIGNOFF PASS incana_ec: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`` (excerpt
 ``runs/24_signoff_release_1_1.txt``), and its gate-level checks, target
-check, strict antenna check and n-well spacing check pass. The release bars
-(``--release``) and ``make views`` have not been run on row 47.
+check, strict antenna check and n-well spacing check pass. ``make views``
+on row 47: 16 files, manifest check PASS, verdict PASS recorded. The release
+bars (``--release``) have not been run on row 47.
 
 The runs below were made on row 33's final database. Row 33's layout breaks
 NW.b1 at the switched region's west edge and the antenna rule at SRAM

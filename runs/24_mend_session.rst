@@ -124,6 +124,14 @@ flush (8 chains, 2,016 shift cycles), the isolation run (953 bytes of lane 0
 bit-exact), four-state reset on the RTL and at gate level, and the power
 cycle with all three streams bit-exact.
 
+``make views`` on the same final database, at commit 952d865 (after
+``scripts/manifest.py`` learned to read the modes of the configuration's
+included files; it had found none since the modes moved to
+``signoff/incana_ec.common.toml``): 16 files in about 5 minutes,
+``manifest: PASS, 16 files ... match their checksums``, with the sign-off
+verdict PASS of the run above, 40 files as sign-off read them, and no file
+modified in the tree.
+
 Row 48: release 1.2
 -------------------
 
@@ -206,5 +214,4 @@ What stays open
 - The mend session's named diodes are read off release 1.1's chain: a
   change before the layout rules stage needs the strict antenna check's
   report read again.
-- The release bars (``--release``) and ``make views`` have not been run on
-  row 47.
+- The release bars (``--release``) have not been run on row 47.

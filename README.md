@@ -102,8 +102,9 @@ at commit 43528c0.
 Rows 47 and 48 are the flow of commit 866559b, built from empty build
 folders at commit 0132087, whose flow is the same. `bash .ci/run` passed on a
 clean clone of 63961ae (7 passed, 0 failed), the commit of rows 47 and 48's
-records; the commits after it change documents and add
-`scripts/gds_window.py`, which neither `make` nor CI runs.
+records; the commits after it change documents, add
+`scripts/gds_window.py`, which neither `make` nor CI runs, and mend how
+`scripts/manifest.py` finds a mode's constraint files for `make views`.
 
 ## Targets and results
 
@@ -175,8 +176,10 @@ Open:
 - Release 1.2 is not yet released: its RTL and testbench live as patches
   in `eco/`, and no clean-checkout `make signoff` of both releases has been
   run.
-- The release bars (`signoff run --release`) and `make views` have not been
-  run on row 47, release 1.1's present layout; they ran on row 33.
+- The release bars (`signoff run --release`) have not been run on row 47,
+  release 1.1's present layout; they ran on row 33. `make views` on row 47
+  wrote its 16 files, and its manifest check passed with the sign-off
+  verdict PASS recorded (commit 952d865).
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
