@@ -100,11 +100,11 @@ The ECO's rules stay in `eco/layout.mk`, outside the build and CI; they run
 at commit 43528c0.
 
 Rows 47 and 48 are the flow of commit 866559b, built from empty build
-folders at commit 0132087, whose flow is the same. `bash .ci/run` passed on a
-clean clone of 63961ae (7 passed, 0 failed), the commit of rows 47 and 48's
-records; the commits after it change documents, add
-`scripts/gds_window.py`, which neither `make` nor CI runs, and mend how
-`scripts/manifest.py` finds a mode's constraint files for `make views`.
+folders at commit 0132087, whose flow is the same. `bash .ci/run` passed on
+clean clones of 63961ae, the commit of rows 47 and 48's records, and of
+bfe726e (7 passed, 0 failed each). The commits after bfe726e change
+documents and mend how `scripts/manifest.py` finds a mode's constraint
+files for `make views`, which CI does not run.
 
 ## Targets and results
 
