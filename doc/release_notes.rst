@@ -115,8 +115,12 @@ Row 47's whole sign-off run gave ``SIGNOFF PASS incana_ec: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`` (excerpt
 ``runs/24_signoff_release_1_1.txt``), and its gate-level checks, target
 check, strict antenna check and n-well spacing check pass. ``make views``
-on row 47: 16 files, manifest check PASS, verdict PASS recorded. The release
-bars (``--release``) have not been run on row 47.
+on row 47: 16 files, manifest check PASS, verdict PASS recorded.
+``signoff run signoff/incana_ec.toml --release`` on row 47: ``SIGNOFF PASS
+incana_ec: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+release flag set (excerpt ``runs/24_signoff_release_1_1_bars.txt``); its
+DRC ran without the kit's extra rules ("this is a release of over 10,000
+cells") and without density.
 
 The runs below were made on row 33's final database. Row 33's layout breaks
 NW.b1 at the switched region's west edge and the antenna rule at SRAM

@@ -132,6 +132,13 @@ included files; it had found none since the modes moved to
 verdict PASS of the run above, 40 files as sign-off read them, and no file
 modified in the tree.
 
+``signoff run signoff/incana_ec.toml --release -j 6`` on the same final
+database at commit b525b0d (excerpt ``24_signoff_release_1_1_bars.txt``):
+``SIGNOFF PASS incana_ec: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``, release flag set, ``record`` comparing 18 figures with
+``runs/signoff.csv``. Its ``drc`` left out the kit's extra rules ("this is
+a release of over 10,000 cells") and density.
+
 Row 48: release 1.2
 -------------------
 
@@ -214,4 +221,3 @@ What stays open
 - The mend session's named diodes are read off release 1.1's chain: a
   change before the layout rules stage needs the strict antenna check's
   report read again.
-- The release bars (``--release``) have not been run on row 47.

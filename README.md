@@ -147,7 +147,14 @@ Closed:
   coverage and mutant checks run in CI.
 - Release 1.1's layout (row 47), signed off by `signoff/incana_ec.toml`
   with the gate-level checks, the target check, the strict antenna check
-  and the n-well spacing check.
+  and the n-well spacing check. Its release-bar run (`signoff run
+  --release`, at commit b525b0d) gave `SIGNOFF PASS incana_ec: 30 passed`
+  with the release flag set
+  ([runs/24_signoff_release_1_1_bars.txt](runs/24_signoff_release_1_1_bars.txt));
+  as on every release of over 10,000 cells, its DRC left out the kit's
+  extra rules, which the ordinary run above passed. `make views` on row 47
+  wrote its 16 files, and its manifest check passed with the sign-off
+  verdict PASS recorded (commit 952d865).
 - Release 1.2's patches (DR-27 to DR-31 and the six mends), with their
   bench, coverage and mutant checks, and its layout (row 48), signed off by
   `signoff/incana_ec_eco.toml` with the same checks of the project's own.
@@ -176,10 +183,6 @@ Open:
 - Release 1.2 is not yet released: its RTL and testbench live as patches
   in `eco/`, and no clean-checkout `make signoff` of both releases has been
   run.
-- The release bars (`signoff run --release`) have not been run on row 47,
-  release 1.1's present layout; they ran on row 33. `make views` on row 47
-  wrote its 16 files, and its manifest check passed with the sign-off
-  verdict PASS recorded (commit 952d865).
 - DR-23: the switched region's rows stay 63% used after placement, since an
   extension missed at placement in three attempts.
 - The closing stage has no setup repair, because OpenROAD's crashed in it.
