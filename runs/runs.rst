@@ -493,7 +493,7 @@ columns stay empty until routing. Each run has its own record in this folder.
      - :doc:`23_layout_rules`, ``23_signoff_release_1_2.txt``
    * - 47 release 1.1 with the layout rules stage's mend session
      - RTL e474ab2; flow 866559b
-     - final stage; whole sign-off run with --record: SIGNOFF PASS, 29 passed; slew 0 pins over (worst 0.5913 against 0.5952); DRC with the kit's extra rules clean; strict antenna check passes; n-well spacing check passes (1.920 um); gate-level checks pass, targets 15 of 15
+     - final stage; whole sign-off run with --record: SIGNOFF PASS, 29 passed; slew 0 pins over (worst 0.5913 against 0.5952); DRC with the kit's extra rules clean; strict antenna check passes; n-well spacing check passes (1.920 um); gate-level checks pass, targets 15 of 15; --release: SIGNOFF PASS, 30 passed; make views: manifest PASS
      - +0.027
      - 0
      - +0.030
